@@ -1,0 +1,430 @@
+Saltmarsh GRF specification
+===========================
+
+Saltmarsh GRF is the register file and region-compression unit of one six-EU
+GPU cluster, in ASAP7 at 1.2 GHz. It takes decoded SIMD8, SIMD16 and SIMD32
+instructions from thread control, reads their source regions out of banked
+SRAM, builds eight-lane operands for the execution pipes, and writes their
+results back. Regions that are replicated (both strides zero) or that lie in
+a register known to be uniform are read once and broadcast, and an instruction
+whose sources are all uniform issues as a single pass.
+
+The design has two levels. The partition ``grf_eu`` holds one EU's queue,
+decode, issue, register file, gather and writeback. It is hardened once and
+placed six times as ``u_eu0`` to ``u_eu5``, west to east. The top
+``grf_top`` holds what the EUs share: the dispatch, return and payload spine,
+the fabric pass-through and the register port. Ports, formats, registers and
+the outcome of colliding requests are in the Saltmarsh GRF interfaces note;
+this document gives the rules behind them.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``GATHER_UNITS``
+     - 2
+     - Full byte-lane crossbars per EU. 2 or 3 keep the issue-to-operand bound.
+   * - Queue depth
+     - 8
+     - Instructions per EU, covering the credit loop of the farthest EU.
+   * - Result buffer
+     - 8
+     - Result passes per EU, the execution pipe's credit count.
+   * - Return buffer
+     - 2
+     - Returns per EU, the data port's credit count.
+   * - Send buffer
+     - 2
+     - Payloads per EU.
+
+Register file
+-------------
+
+Each EU holds 128 registers of 32 bytes for each of four threads, in eight
+single-port ``fakeram7_64x256`` banks behind the wrapper ``grf_bank``. Thread
+``t``, register ``r`` lives in bank ``r[2:0]`` at word ``{t, r[6:3]}``. The
+two registers of a window (``r`` and ``r+1``) therefore always sit in
+adjacent banks. Register numbers wrap from 127 to 0 within the thread.
+
+Each register has a uniform tag in a flop (512 in all). Any write of a
+register sets its tag when the register's eight dwords are then equal, and
+clears it otherwise. The tag flop changes in the cycle in which the write
+claims its bank. A core reset clears every tag and leaves the register
+contents undefined.
+
+Regions
+-------
+
+A source region has a register R, a byte offset B, a vertical stride VS, a
+width W, a horizontal stride HS (all in elements) and an element size S in
+bytes. The instruction's execution size N is 8, 16 or 32 lanes, executed as
+N/8 passes of eight lanes. Element ``i`` (0 to N-1) of the source lies at the
+thread-relative byte address
+
+    A(i) = 32 R + B + (floor(i / W) VS + (i mod W) HS) S
+
+taken modulo 4096. Because W divides 8, every pass has the same lane pattern.
+Pass ``p`` starts at ``P(p) = 32 R + B + p (8 / W) VS S``. Its window is the
+64 bytes of registers ``P(p) / 32`` and the one after it, and lane ``i`` of
+the pass takes the S bytes that start at window offset
+
+    o(i) = (P(p) mod 32 + (floor(i / W) VS + (i mod W) HS) S) mod 64
+
+each byte again modulo 64. A region that does not fit the window therefore
+reads byte addresses modulo 64 within the window. A pass needs the second
+register of its window when any byte of any lane lies at an offset of 32 or
+more, and then reads two banks. Otherwise it reads one.
+
+The lane value holds the element in its low S bytes and zeros above.
+
+A destination region has a register, a byte offset, a horizontal stride HS
+and an element size S. Lane ``i`` of pass ``p`` writes the low S bytes of its
+result at window offsets ``(P(p) mod 32 + i HS S) mod 64`` of the window that
+starts at register ``P(p) / 32``, where ``P(p) = 32 R + B + 8 p HS S``. When
+two lanes of a pass write the same byte, the higher lane's byte stays. A pass
+writes the window's first register, and its second register when any lane's
+byte lies at offset 32 or more, whatever the lane mask.
+
+Uniform sources
+---------------
+
+A source is uniform when either of these holds:
+
+- Replicated: VS = 0 and HS = 0, so every element is the one at ``A(0)``.
+  Taken when ``CTRL`` bit 0 is set.
+- Tagged: every element of the whole instruction lies in one register whose
+  uniform tag is set, at one byte position within its dword, and that
+  register has no write outstanding. Taken when ``CTRL`` bit 1 is set.
+
+The tagged condition is exact, not a rule of thumb. A region over two tagged
+registers (``r10<8;8,1>`` in SIMD16) is not uniform, because the registers
+may hold different values. Neither is a sub-dword element at two byte
+positions (``<0;2,1>:w`` has elements at bytes 0 and 2). Decode evaluates it
+in closed form: with ``D = (N/W - 1) VS S + (W - 1) HS S`` the span of the
+instruction, the source is tagged-uniform when ``B + D + S`` is at most 32,
+``(B mod 4) + S`` is at most 4, ``VS S`` is a multiple of 4 or N/W is 1, and
+``HS S`` is a multiple of 4 or W is 1.
+
+A uniform source takes the broadcast path, which uses no gather unit. The
+path selects the element at its byte offset and size exactly as a gather
+lane would, from the 64-byte window, and copies it to all eight lanes. A
+replicated element that crosses the register boundary (``B + S`` over 32)
+reads both registers of its window, so it counts two banks.
+
+An instruction is collapsed when every source of its first pass was read
+through the broadcast path. It then has exactly one pass, its
+``opnd_info`` collapsed bit is set, and writeback replicates lane 0 of its
+result over all N lanes of the destination. An instruction with no sources
+is collapsed when either ``CTRL`` bit is set.
+
+Outstanding writes
+------------------
+
+A register has a write outstanding from the moment an instruction that writes
+it issues its last pass (or a return into it is accepted) until that write
+has claimed its bank, read-modify-write included. The outstanding writes are
+kept as records, one for each pass-write of an instruction (thread, window
+register, and whether it spans two registers) and one for each return.
+
+- Issue never reads a register with a write outstanding.
+- A tag never makes a source uniform while its register has a write
+  outstanding. Decode applies this, and the tagged flag of a decoded source
+  is cleared in any cycle in which a write to its register becomes
+  outstanding, so a write that becomes outstanding after decode forces the
+  full gather.
+- An instruction's own destination is not marked until its last pass has
+  issued, and its results are held in the result buffer, neither committed
+  nor marked, until then. Every pass therefore reads the source values from
+  before the instruction, even when a later pass is delayed and the
+  instruction overwrites its own source.
+
+Issue
+-----
+
+Issue holds one instruction and makes one decision a cycle. The decision
+completes in the cycle in which it is made, because one thread issues
+back-to-back. Region decode, bank sets and the tag lookup are done in the
+cycle before, so issue compares only bank sets, claims and outstanding
+writes.
+
+In each cycle, issue takes the current pass's unread sources in order 0, 1,
+2, and reads each one that meets all of these:
+
+- Its bank or banks are not claimed by writeback for the next cycle.
+- No source already taken this cycle needs one of its banks for another
+  register. Two reads of one register share a bank read.
+- None of its registers has a write outstanding.
+- If it is not uniform, fewer than ``GATHER_UNITS`` non-uniform sources have
+  been taken this cycle.
+
+A pass starts only when an operand credit is held, and takes the credit.
+The pass completes in the cycle in which its last source is read, and its
+operands leave together. A pass with no sources completes at once. After the
+last pass the next instruction moves up from decode and can issue in the
+next cycle.
+
+Without bank conflicts a pass therefore issues every cycle when its
+non-uniform sources do not outnumber ``GATHER_UNITS``, and each extra
+non-uniform source costs one cycle per pass.
+
+A send reads the register pair R, R+1 of source 0 as one full window through
+the source-0 path, needs both banks free and no write outstanding on either
+register, and a free send-buffer entry. It takes no operand credit and makes
+no result.
+
+Collapse events: ``cmp_event[0]`` pulses once for each collapsed instruction,
+and ``cmp_event[1]`` once for each pass in which at least one source took
+the broadcast path. Both come from flops.
+
+Pipeline
+--------
+
+For a pass without bank conflict, counting from the dispatch handshake at the
+EU's port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - queue
+     - instruction registered at the port
+   * - 1
+     - decode
+     - regions, uniform flags, tags, bank sets
+   * - 2
+     - issue
+     - decision, pass registers
+   * - 3
+     - address
+     - bank address, enable and write data at the SRAM pins
+   * - 4
+     - read
+     - SRAM read (218 ps, typical view derated 10%), window select from eight
+       banks, register
+   * - 5
+     - gather 1
+     - first byte-lane select (a dword pair for each lane)
+   * - 6
+     - gather 2
+     - byte select within the pair, size mask, bus steering, operand
+       register
+   * - 7
+     - drive
+     - operands valid at the north pins
+
+Issue to operands is 5 cycles, plus one for each non-uniform source beyond
+``GATHER_UNITS``. The execution pipes' bypass timing assumes at most 6. An
+empty queue is bypassed into decode, and a queue entry frees (and
+``disp_credit`` pulses) when its instruction moves into decode.
+
+Writeback
+---------
+
+Results arrive on the north edge, one pass a cycle, on eight credits. The
+result buffer holds them in arrival order, and ``res_credit`` pulses when an
+entry has been written and frees. The head result may start only once its
+instruction has issued its last pass. A counter of result passes from fully
+issued instructions, less those started, gives this.
+
+Each result becomes pass-writes: one for an ordinary pass, and N/8 for a
+collapsed result, each with lane 0's value in every lane and mask bit 0 for
+every lane. A pass-write that covers exactly one whole register (byte offset
+0 in the register, HS S = 4, S = 4 and all eight lanes enabled) is written
+directly. Every other pass-write is a read-modify-write of its one or two
+registers, because the banks have no byte enable: a read claim, the merge a
+cycle later, and the write claim two cycles after the read. Every later write
+to a register still in the read-modify-write pipeline takes the merged data,
+so writes to one register commit in arrival order and no update is lost.
+
+Message returns write a register pair (``ret_reg`` and the next register)
+directly in one cycle, on two credits. ``ret_credit`` pulses when the write
+has claimed its banks.
+
+Writes take banks ahead of reads: first the head result's pass-write, then
+the head return if its banks are free. Writeback decides its claims for the
+next cycle from its own registered state and presents them to issue, which
+treats a claimed bank as busy. A read therefore returns every result and
+return accepted before its issue decision.
+
+Send
+----
+
+A send places the 64-byte window and the instruction's descriptor in the send
+buffer and pulses ``snd_req``. For each ``snd_gnt`` pulse at its pin, the EU
+drives ``snd_valid``, ``snd_desc`` and ``snd_data`` for one cycle exactly two
+cycles later, oldest payload first. A send instruction waits at issue while
+the send buffer is full.
+
+Top
+---
+
+Dispatch
+^^^^^^^^
+
+Each EU has a two-entry skid buffer at the west edge with a registered
+``euN_disp_ready``, a credit counter that starts at eight, and relay
+registers along the spine. The buffer forwards an instruction when a credit
+is held. EU0 to EU2 are reached through one relay stage and EU3 to EU5
+through two; each credit returns along the same number of stages. The loop
+from forwarding to the returned credit is at most seven cycles, so the eight
+queue entries let every EU take one instruction a cycle.
+
+Message return
+^^^^^^^^^^^^^^
+
+An input register at the south centre takes ``ret_*``, then equal-depth relay
+pipelines carry the return east and west to every EU, with a valid for each
+EU. A return with ``ret_eu`` of 6 or 7 is dropped. Each EU's ``ret_credit``
+pulse returns through the same depth to ``ret_credit[N]``.
+
+Send payload
+^^^^^^^^^^^^
+
+The collector at the south centre counts each EU's requests and grants
+round-robin, starting after the EU last granted, one grant a cycle and only
+with a data-port credit. The credit counter starts at zero after a core
+reset; the data port returns its count after ``snd_link`` rises. Every EU's
+payload path to the centre has the same number of register stages, so
+granted payloads never collide, and the chain merges them with AND-OR on one
+bus for each side. The output register drives ``snd_valid``, ``snd_eu``,
+``snd_desc`` and ``snd_data``.
+
+Fabric
+^^^^^^
+
+The 576-bit ring segment passes west to east through exactly two ``fab_clk``
+register stages, at a quarter and three quarters of the die width, to match
+the neighbour's 50%, 100% and 50% segment budgets. A word on ``fab_in`` at
+edge k appears on ``fab_out`` after edge k+2. A fab reset clears both
+stages.
+
+Register port and counters
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register port is a four-phase handshake on ``csr_clk`` (see the
+interfaces note). ``CTRL`` lives in the ``csr_clk`` domain, and each of its
+two bits reaches the EUs through its own two-flop synchronizer into
+``core_clk``. The collapse counters count in the ``core_clk`` domain from the
+EUs' event strobes.
+
+A counter read crosses by a level handshake: the register side raises a
+request, which is synchronized into ``core_clk``; the core side captures the
+addressed counter into a snapshot register, and raises an acknowledge, which
+is synchronized back; the register side then takes the snapshot, which has
+been stable for at least two ``csr_clk`` cycles, and lowers its request. It
+raises a new request only once it sees the acknowledge low. The address
+crosses with the request and is stable while it is high. A reset of either
+side alone leaves the handshake in a state from which the next read
+completes.
+
+Clock-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - csr
+     - core
+     - ``CTRL`` bits
+     - two-flop synchronizer each
+   * - csr
+     - core
+     - counter-read request
+     - two-flop synchronizer
+   * - csr
+     - core
+     - counter address
+     - held while the request is high
+   * - core
+     - csr
+     - counter-read acknowledge
+     - two-flop synchronizer
+   * - core
+     - csr
+     - snapshot
+     - held while the acknowledge is high
+   * - pins
+     - each domain
+     - ``core_rst_n``, ``fab_rst_n``, ``csr_rst_n``
+     - two-flop synchronizer, both edges
+
+Resets
+------
+
+Each reset pin is synchronized on both edges by two plain flops of its
+domain's clock, and every flop behind it uses a synchronous reset. A reset
+therefore reaches every flop of its domain on the same edge, which a reset
+asserted asynchronously into synchronous-reset flops would not. ASAP7 has no
+scan flop with an asynchronous reset, so this also keeps the flops
+scannable. ``scan_mode`` holds the synchronizer outputs inactive.
+
+A reset of one domain clears only that domain, and no port accepts a
+transfer while the logic behind it is in reset. The interfaces note gives
+what each port shows, and how the credit interfaces restart.
+
+Floorplan and clocking
+----------------------
+
+Top
+^^^
+
+The top is a long rectangle. From south to north it holds the spine, the row
+of six partitions separated by 5 um plain channels, and a strip of top rows
+along the north edge for the operand and result port buffers. All west and
+east pins lie within the spine's height. Return and send pins, and the
+register port, sit at the south centre.
+
+``core_clk`` enters at the south centre, with a trunk along the spine to each
+partition's clock pin at the centre of its south edge, balanced against the
+partition's insertion delay. ``fab_clk`` enters at the west edge and reaches
+only the two fabric stages. ``csr_clk`` enters at the south centre.
+
+Routing uses M1 to M7 at the top and M1 to M6 in the partition. M8 and M9
+carry power, fed from a bump array on M9.
+
+Partition
+^^^^^^^^^
+
+The eight banks stand in two columns of four, flush with the west and east
+edges, with their pins facing a central channel (the west column mirrored).
+Banks 0 to 3 run down the west column and 4 to 7 up the east column, so the
+banks of every window are neighbours. The channel holds the bank interface,
+window select and gather units; the north strip holds operand and result
+logic; the south strip holds queue, decode, issue, tags, return and send.
+North and south pins are on M5, west and east pins on M4 and M6.
+
+Power uses M1 and M2 rails, M5 straps (also across the SRAMs' M4 pins) and
+M6 straps, which are the partition's supply pins. The top joins them from M7,
+M8 and M9.
+
+Sizes and margins
+-----------------
+
+- Bank stack: four banks of 46.8 um make a column of 187.2 um.
+- Partition: 150 um by 230 um at 54% starting utilization (synthesized cells
+  after scan replacement, plus SRAMs, over the core). The eight SRAMs take
+  12,449 um2, 36% of the core, which leaves about 6,200 um2 for cells. The
+  first synthesis sets the width.
+- Issue: one cycle of 808 ps after setup uncertainty.
+- Read stage: about 550 ps after the SRAM's clock-to-output, for up to about
+  110 um of wire from the far bank's pins, an eight-to-one bank select and
+  setup.
+- Spine: at most 600 um of repeated wire a core cycle (0.5 to 0.8 ps/um at
+  the slow corner), and 420 um where a segment ends at a partition port.
+- Partition ports: registered within 20 um of the pin, so the spine keeps 70%
+  of each cycle.
+- Static IR drop: 1.0% in the partition and 2.0% in the top, 3% in total,
+  with 5 mW for each SRAM (an estimate).
+- Vt: LVT throughout, SLVT only where repair needs it, at most 28% of cells.
