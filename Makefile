@@ -1,0 +1,179 @@
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Threshold flavours that synthesis may use: L (LVT), SL (SLVT).
+FLAVOURS ?= L
+corner_libs = $(foreach vt,$(FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SRAM = fakeram7_64x256
+SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_LIB = $(LIB_DIR)/$(SRAM).lib
+
+# Flops come out of synthesis plain and become scan flops in the layout. DFFHQx4 has no scan twin, and the
+# smallest sizes crowd the routes.
+SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a step's inputs and its settings, and is written again only when they change.
+# A step therefore runs again when the content of what it reads changes, not when a file is only touched.
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SOURCES
+EU_RTL = rtl/grf_pkg.sv $(sort $(filter-out rtl/grf_pkg.sv rtl/grf_top%,$(wildcard rtl/*.sv)))
+TOP_RTL = rtl/grf_pkg.sv $(sort $(filter-out rtl/grf_pkg.sv,$(wildcard rtl/*.sv)))
+
+# PARTITION
+EU = build/grf_eu
+EU_LIBS = $(call corner_libs,SS) $(SRAM_LIB)
+
+$(EU)/1_synth.stamp: FORCE
+	$(call write_stamp,$(EU_RTL) constraints/grf_eu.func.sdc tools/synth.tcl,$(EU_LIBS) $(SYNTH_DONT_USE))
+
+$(EU)/1_synth.v: $(EU)/1_synth.stamp
+	@mkdir -p $(EU)/synth
+	$(call synthesize,grf_eu,$(EU)/synth,constraints/grf_eu.func.sdc,$(EU_LIBS),$(EU_RTL),,,$(SYNTH_DONT_USE))
+	cp $(EU)/synth/synth.v $@
+
+EU_FLOORPLAN_INPUTS = $(EU)/1_synth.v constraints/grf_eu.func.sdc flow/common.tcl flow/pins.tcl \
+	flow/scan_replace.tcl flow/grf_eu/setup.tcl flow/grf_eu/floorplan.tcl flow/grf_eu/pdn.tcl
+
+$(EU)/2_floorplan.stamp: FORCE $(EU)/1_synth.v
+	$(call write_stamp,$(EU_FLOORPLAN_INPUTS))
+
+$(EU)/2_floorplan.odb: $(EU)/2_floorplan.stamp
+	$(call layout,flow/grf_eu/floorplan.tcl,$(EU)/2_floorplan.log)
+
+EU_PLACE_INPUTS = $(EU)/2_floorplan.odb constraints/grf_eu.func.sdc flow/common.tcl flow/scan_stitch.tcl \
+	flow/grf_eu/setup.tcl flow/grf_eu/place.tcl
+
+$(EU)/3_place.stamp: FORCE $(EU)/2_floorplan.odb
+	$(call write_stamp,$(EU_PLACE_INPUTS))
+
+$(EU)/3_place.odb: $(EU)/3_place.stamp
+	$(call layout,flow/grf_eu/place.tcl,$(EU)/3_place.log)
+
+# Gather units at synthesis only: make grf_eu-trial GATHER_UNITS=3
+GATHER_UNITS ?= 2
+EU_TRIAL = $(EU)/trial_gather$(GATHER_UNITS)
+
+$(EU_TRIAL)/synth.stamp: FORCE
+	$(call write_stamp,$(EU_RTL) constraints/grf_eu.func.sdc tools/synth.tcl,$(EU_LIBS) $(SYNTH_DONT_USE))
+
+$(EU_TRIAL)/synth.v: $(EU_TRIAL)/synth.stamp
+	$(call synthesize,grf_eu,$(EU_TRIAL),constraints/grf_eu.func.sdc,$(EU_LIBS),$(EU_RTL),GATHER_UNITS=$(GATHER_UNITS),,$(SYNTH_DONT_USE))
+
+# Views of the block for the top: an abstract LEF and a Liberty model for each corner, each corner in a
+# session of its own, from the stage that EU_VIEWS names.
+EU_VIEWS ?= 3_place
+EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abstract/grf_eu_TT.lib \
+	$(EU)/abstract/grf_eu_FF.lib
+
+$(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
+	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl \
+		flow/grf_eu/setup.tcl flow/grf_eu/abstract.tcl,$(EU_VIEWS))
+
+$(EU)/abstract/grf_eu_SS.lib: $(EU)/abstract/views.stamp
+	CORNER=SS STAGE=$(EU_VIEWS) $(call layout,flow/grf_eu/abstract.tcl,$(EU)/abstract/SS.log)
+
+$(EU)/abstract/grf_eu.lef: $(EU)/abstract/grf_eu_SS.lib
+
+$(EU)/abstract/grf_eu_%.lib: $(EU)/abstract/views.stamp
+	CORNER=$* STAGE=$(EU_VIEWS) $(call layout,flow/grf_eu/abstract.tcl,$(EU)/abstract/$*.log)
+
+grf_eu-synth: $(EU)/1_synth.v
+grf_eu-floorplan: $(EU)/2_floorplan.odb
+grf_eu-place: $(EU)/3_place.odb
+grf_eu-views: $(EU_VIEW_FILES)
+grf_eu-trial: $(EU_TRIAL)/synth.v
+	grep -E "^(cells|registers|area|worst slack)" $(EU_TRIAL)/synth_results.rpt
+
+.PHONY: grf_eu-synth grf_eu-floorplan grf_eu-place grf_eu-views grf_eu-trial
+
+# TOP
+TOP = build/grf_top
+TOP_LIBS = $(call corner_libs,SS)
+
+$(TOP)/1_synth.stamp: FORCE
+	$(call write_stamp,$(TOP_RTL) constraints/grf_top.func.sdc tools/synth.tcl,$(TOP_LIBS) $(SYNTH_DONT_USE))
+
+# The partition is a black box here; the layout takes its abstract.
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	@mkdir -p $(TOP)/synth
+	$(call synthesize,grf_top,$(TOP)/synth,constraints/grf_top.func.sdc,$(TOP_LIBS),$(TOP_RTL),,grf_eu,$(SYNTH_DONT_USE))
+	cp $(TOP)/synth/synth.v $@
+
+TOP_FLOORPLAN_INPUTS = $(TOP)/1_synth.v $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+	flow/pins.tcl flow/scan_replace.tcl flow/grf_top/setup.tcl flow/grf_top/floorplan.tcl flow/grf_top/pdn.tcl
+
+$(TOP)/2_floorplan.stamp: FORCE $(TOP)/1_synth.v $(EU_VIEW_FILES)
+	$(call write_stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
+	$(call layout,flow/grf_top/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+TOP_PLACE_INPUTS = $(TOP)/2_floorplan.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+	flow/scan_stitch.tcl flow/grf_top/setup.tcl flow/grf_top/place.tcl
+
+$(TOP)/3_place.stamp: FORCE $(TOP)/2_floorplan.odb
+	$(call write_stamp,$(TOP_PLACE_INPUTS))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.stamp
+	$(call layout,flow/grf_top/place.tcl,$(TOP)/3_place.log)
+
+grf_top-synth: $(TOP)/1_synth.v
+grf_top-floorplan: $(TOP)/2_floorplan.odb
+grf_top-place: $(TOP)/3_place.odb
+
+.PHONY: grf_top-synth grf_top-floorplan grf_top-place
+
+# TIMING
+# make grf_eu-timing STAGE=3_place writes the worst paths, WNS and TNS of both modes at the slow corner.
+STAGE ?= 3_place
+
+define timing_rules
+build/$(1)/$(STAGE)_timing.stamp: FORCE build/$(1)/$(STAGE).odb
+	$$(call write_stamp,build/$(1)/$(STAGE).odb constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+		flow/common.tcl flow/report_timing.tcl flow/$(1)/setup.tcl)
+
+build/$(1)/$(STAGE)_timing_func.rpt build/$(1)/$(STAGE)_timing_shift.rpt &: build/$(1)/$(STAGE)_timing.stamp
+	LEVEL=$(1) STAGE=$(STAGE) MODE=func $$(call layout,flow/report_timing.tcl,build/$(1)/$(STAGE)_timing_func.log)
+	LEVEL=$(1) STAGE=$(STAGE) MODE=shift $$(call layout,flow/report_timing.tcl,build/$(1)/$(STAGE)_timing_shift.log)
+
+$(1)-timing: build/$(1)/$(STAGE)_timing_func.rpt build/$(1)/$(STAGE)_timing_shift.rpt
+	@head -5 $$^
+
+.PHONY: $(1)-timing
+endef
+
+$(foreach level,grf_eu grf_top,$(eval $(call timing_rules,$(level))))
+
+# FLOORPLAN CHECK
+# make grf_eu-check STAGE=2_floorplan holds a saved stage to the floorplan and scan targets.
+%-check: build/%/$(STAGE).odb
+	LEVEL=$* STAGE=$(STAGE) $(call layout,scripts/check_floorplan.tcl,build/$*/$(STAGE)_check.log) \
+		|| { grep "^FAIL" build/$*/$(STAGE)_check.log; exit 1; }
+	@grep "^check:" build/$*/$(STAGE)_check.log
+
+# PICTURES
+picture_lefs = $(if $(filter grf_eu,$(1)),$(SRAM_LEF),$(EU)/abstract/grf_eu.lef)
+
+%-picture: build/%/$(STAGE).odb
+	LEVEL=$* STAGE=$(STAGE) MACRO_LEFS="$(call picture_lefs,$*)" PICTURE=build/$*/$(STAGE).png \
+		$(call picture,flow/picture.tcl)

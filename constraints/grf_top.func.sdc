@@ -1,0 +1,125 @@
+# CLOCKS
+set core_period 833
+set fab_period 1000
+set csr_period 4000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+create_clock -name csr_clk -period $csr_period [get_ports csr_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+set_clock_uncertainty -setup 120 [get_clocks csr_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk csr_clk}]
+
+# MODE
+# Functional mode: the scan shift enable is held low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode is off, so the reset synchronizers drive the resets.
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# core_clk
+set core [at_mean_arrival core_clk]
+
+# dispatch, west edge, 45%
+set dispatch_in [get_ports {eu*_disp_valid eu*_disp_data[*]}]
+set dispatch_out [get_ports eu*_disp_ready]
+set_input_delay {*}$core -max [expr {0.45 * $core_period}] $dispatch_in
+set_input_delay {*}$core -min 0 $dispatch_in
+set_output_delay {*}$core -max [expr {0.45 * $core_period}] $dispatch_out
+set_output_delay {*}$core -min 0 $dispatch_out
+
+# operands and results, north edge, 35%
+set north_in [get_ports {eu*_opnd_credit eu*_res_valid eu*_res_data[*] eu*_res_info[*]}]
+set north_out [get_ports {eu*_opnd_valid eu*_opnd_data0[*] eu*_opnd_data1[*] eu*_opnd_data2[*] eu*_opnd_info[*]
+    eu*_res_credit eu*_res_link}]
+set_input_delay {*}$core -max [expr {0.35 * $core_period}] $north_in
+set_input_delay {*}$core -min 0 $north_in
+set_output_delay {*}$core -max [expr {0.35 * $core_period}] $north_out
+set_output_delay {*}$core -min 0 $north_out
+
+# message return and send payload, south edge, 50%
+set message_in [get_ports {ret_valid ret_eu[*] ret_thread[*] ret_reg[*] ret_data[*] snd_credit}]
+set message_out [get_ports {ret_credit[*] ret_link snd_valid snd_eu[*] snd_desc[*] snd_data[*] snd_link}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $message_in
+set_input_delay {*}$core -min 0 $message_in
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] $message_out
+set_output_delay {*}$core -min 0 $message_out
+
+# scan chains 0 to 9 and the test controls, south edge, 50%
+set core_scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# fab_clk
+set fab [at_mean_arrival fab_clk]
+
+# fabric, in on the west edge and out on the east edge, and scan chain 10, 50%
+set fabric_in [get_ports {fab_in[*] scan_in[10]}]
+set fabric_out [get_ports {fab_out[*] scan_out[10]}]
+set_input_delay {*}$fab -max [expr {0.50 * $fab_period}] $fabric_in
+set_input_delay {*}$fab -min 0 $fabric_in
+set_output_delay {*}$fab -max [expr {0.50 * $fab_period}] $fabric_out
+set_output_delay {*}$fab -min 0 $fabric_out
+
+# csr_clk
+set csr [at_mean_arrival csr_clk]
+
+# register port, south edge, 45%
+set register_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set register_out [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$csr -max [expr {0.45 * $csr_period}] $register_in
+set_input_delay {*}$csr -min 0 $register_in
+set_output_delay {*}$csr -max [expr {0.45 * $csr_period}] $register_out
+set_output_delay {*}$csr -min 0 $register_out
+
+# scan chain 11, south edge, 50%
+set_input_delay {*}$csr -max [expr {0.50 * $csr_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$csr -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$csr -max [expr {0.50 * $csr_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$csr -min 0 [get_ports {scan_out[11]}]
+
+# RESETS
+# Each reset pin is asynchronous to its clock and enters only the first flop of a two-flop synchronizer.
+# Its wire to that flop is bounded by one period of the clock, and it has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+# No hold check on the asynchronous core reset pin.
+set_false_path -hold -from [get_ports core_rst_n]
+# The fabric reset pin is bounded by one fab_clk period, as above.
+set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] $fab_period
+# No hold check on the asynchronous fabric reset pin.
+set_false_path -hold -from [get_ports fab_rst_n]
+# The register-port reset pin is bounded by one csr_clk period, as above.
+set_max_delay -ignore_clock_latency -from [get_ports csr_rst_n] $csr_period
+# No hold check on the asynchronous register-port reset pin.
+set_false_path -hold -from [get_ports csr_rst_n]
+
+# CROSSINGS
+# csr_clk to core_clk: the two compression enables and the counter-read request enter two-flop
+# synchronizers, and the counter address is held from before the request until after the acknowledge.
+# One core_clk period keeps each crossing wire shorter than the synchronizer's first cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks core_clk] $core_period
+# The same csr_clk to core_clk crossings have no hold check, because the clocks are asynchronous.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
+# core_clk to csr_clk: the counter-read acknowledge enters a two-flop synchronizer, and the snapshot is held
+# while the acknowledge is high. One core_clk period, the source period, bounds the snapshot's skew against
+# the acknowledge.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks csr_clk] $core_period
+# The same core_clk to csr_clk crossings have no hold check, because the clocks are asynchronous.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]

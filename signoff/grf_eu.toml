@@ -1,0 +1,37 @@
+include = "signoff/grf_eu.limits.toml"
+design = "designs/grf_eu.json"
+
+[files]
+synth = "build/grf_eu/1_synth.v"
+def = "build/grf_eu/6_final.def"
+gds = "build/grf_eu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grf_eu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grf_eu.shift.sdc"]
+
+# The partition registers every port within 20 um of its pin and leaves 70% of the cycle to the top.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
