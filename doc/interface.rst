@@ -503,7 +503,9 @@ Where requests meet
      - The higher lane's byte stays.
    * - A register-port access during a core reset
      - ``CTRL`` and ``ID`` complete normally. A counter read completes once
-       the core domain is out of reset and returns the count then.
+       the core domain is out of reset and returns the count then, unless
+       its acknowledge was raised before the reset, in which case it can
+       return the count taken before the reset.
    * - A register-port access during a csr reset
      - Not accepted: ``csr_ack`` stays 0. After the reset the master starts
        again with ``csr_req`` low.
@@ -518,5 +520,9 @@ Where requests meet
    * - Two EUs requesting send in one cycle
      - Grants go round-robin from the EU after the last one granted, one a
        cycle, and only with a data-port credit.
+   * - A result and a return to one register
+     - The order is not defined. A partner that needs an order waits for
+       ``ret_credit`` before dispatching the instruction, or for the
+       instruction's result before sending the return.
    * - A send and a return to one register
      - The send reads the register as at its issue decision.

@@ -135,8 +135,10 @@ register, and whether it spans two registers) and one for each return.
 - A tag never makes a source uniform while its register has a write
   outstanding. Decode applies this, and the tagged flag of a decoded source
   is cleared in any cycle in which a write to its register becomes
-  outstanding, so a write that becomes outstanding after decode forces the
-  full gather.
+  outstanding, including the cycle in which the instruction moves from
+  decode to issue and the edge at which a return into the register is
+  accepted. A write that becomes outstanding after decode therefore forces
+  the full gather.
 - An instruction's own destination is not marked until its last pass has
   issued, and its results are held in the result buffer, neither committed
   nor marked, until then. Every pass therefore reads the source values from
@@ -243,13 +245,19 @@ registers, because the banks have no byte enable: a read claim, the merge a
 cycle later, and the write claim two cycles after the read. Every later write
 to a register still in the read-modify-write pipeline takes the merged data,
 so writes to one register commit in arrival order and no update is lost.
+A pass-write to a register that is still in the read-modify-write pipeline
+goes through the pipeline as well, even when it covers the whole register,
+so it commits after the write ahead of it.
 
 Message returns write a register pair (``ret_reg`` and the next register)
 directly in one cycle, on two credits. ``ret_credit`` pulses when the write
 has claimed its banks.
 
-Writes take banks ahead of reads: first the head result's pass-write, then
-the head return if its banks are free. Writeback decides its claims for the
+Writes take banks ahead of reads: first the write half of a
+read-modify-write (two cycles after its read claim), then the head result's
+pass-write, then the head return if its banks are free. The order of a result
+and a return to one register is not defined, so thread control keeps them
+apart. Writeback decides its claims for the
 next cycle from its own registered state and presents them to issue, which
 treats a claimed bank as busy. A read therefore returns every result and
 return accepted before its issue decision.
@@ -324,6 +332,14 @@ raises a new request only once it sees the acknowledge low. The address
 crosses with the request and is stable while it is high. A reset of either
 side alone leaves the handshake in a state from which the next read
 completes.
+
+The snapshot register has no reset, and after a core reset the core side
+takes no snapshot for eight ``core_clk`` cycles. An acknowledge raised before
+the reset may still be crossing, and the register side takes the snapshot on
+it, so the snapshot must hold. A counter read whose acknowledge was raised
+before a core reset can therefore return the count taken before the reset.
+Every access completes within eight ``csr_clk`` cycles of its request or of
+the end of the last core reset.
 
 Clock-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -428,3 +444,97 @@ Sizes and margins
 - Static IR drop: 1.0% in the partition and 2.0% in the top, 3% in total,
   with 5 mW for each SRAM (an estimate).
 - Vt: LVT throughout, SLVT only where repair needs it, at most 28% of cells.
+
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+The partition registers every port within 20 um of its pin. Inside the
+partition a port path is then one register, at most 20 um of wire and the
+port buffer. We give the partition 30% of the cycle for that and leave 70% to
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Input and output delay (max)
+     - Left inside the partition
+   * - func
+     - 833 ps
+     - 583.1 ps
+     - 249.9 ps, or 224.9 ps after setup uncertainty
+   * - shift
+     - 10 ns
+     - 7,000 ps
+     - 3,000 ps
+
+The delays count from the mean clock arrival at the partition's registers, so
+the partition's insertion delay is in neither share, and the top balances its
+trunk to each partition's clock pin against that insertion delay. The 225 ps
+inside covers the worst port path at the slow corner: about 60 ps of
+clock-to-output, 30 to 45 ps of port buffer and about 12 ps for 20 um of wire
+going out, or buffer, wire and about 30 ps of setup coming in.
+
+On the top's side, the last spine relay drives up to 420 um of repeated wire
+at 0.5 to 0.8 ps/um (210 to 336 ps) after about 60 ps of clock-to-output into
+a south pin, which fits in 583 ps less 25 ps of uncertainty. On the north
+edge 35% of the period is outside the block, so with the partition's 30%,
+35% (291.6 ps) is left for the top's strip of port buffers.
+
+Model checks
+------------
+
+The message protocols and the EU's issue and writeback pipeline are checked
+with two Murphi models, run by ``make model`` outside CI. Each must finish in
+under five minutes.
+
+The messages model explores four parts, each from its own start state and
+under every sequence of resets that the reset rules allow: message return
+(two EUs, two credits each), send (two EUs with two-entry send buffers and
+the round-robin collector), operands and results (one EU), and the register
+port with both synchronizers and the core side of the counter read. A
+message that a state does not expect is an error. The model checks buffer and
+credit overflow, order and ownership, payload collisions, that credits add up
+once the partner has reloaded, that every state drains, and that a register
+access completes within eight ``csr_clk`` cycles.
+
+The pipeline model holds one thread with registers r0 to r3 in two banks, one
+or two passes and up to two sources per instruction, with partial writes of
+either half of a register, a one-entry execution pipe, result buffer and
+return buffer. It checks that every read returns the program-order value
+(the pre-instruction value for every pass of its own instruction), that a set
+tag always describes the committed data, and that every state drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (four threads)
+   * - messages
+     - 66,891
+     - about 10 s
+   * - pipeline
+     - 30,419,935
+     - about 3 min
+
+What the models found, now in the rules above:
+
+- The counter snapshot was cleared by a core reset while the register side
+  was taking it. The snapshot register has no reset, and no snapshot is
+  taken for eight cycles after a core reset (six is the least that passes).
+- A whole-register write behind a read-modify-write of the same register was
+  written first and then overwritten by the older merge. Such a write now
+  goes through the read-modify-write pipeline.
+- The write half of a read-modify-write takes its bank first, ahead of the
+  head pass-write and the head return.
+- The tagged flag must also be cleared when the write becomes outstanding in
+  the cycle in which its reader moves to issue, and when a return into the
+  register is accepted while the reader waits.
+
+The models leave out: more than two EUs and one relay stage each way, returns
+to EUs 6 and 7, dispatch credits, the fabric and the ``CTRL`` synchronizers
+(messages); more than one thread and four registers, more than two sources
+(so the gather-unit limit never binds), pass-writes that span two registers,
+sends, core reset and compression turned off (pipeline).

@@ -31,6 +31,8 @@ module grf_top_counters
   logic [31:0] snapshot_q;
   logic capture;
   logic snapshot_clk;
+  logic [3:0] settle_q;                                    // cycles since reset, up to 8
+  logic settled;
 
   // EVENTS
   always_ff @(posedge clk) begin
@@ -87,15 +89,27 @@ module grf_top_counters
     .data_out (request_seen)
   );
 
+  // An acknowledge raised before a core reset can still be crossing after it, and the register side then
+  // takes the snapshot on it. No snapshot is taken for eight cycles after reset, so the snapshot holds.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (!settle_q[3]) begin
+      settle_q <= settle_q + 4'd1;
+    end
+  end
+
+  assign settled = settle_q[3];
+
   // The snapshot is taken on the edge that raises the acknowledge. It waits while the addressed counter has
   // a carry in flight, at most three cycles, because the counter then reads low by that carry.
-  assign capture = request_seen & !ack_q & !selected_carry;
+  assign capture = request_seen & !ack_q & !selected_carry & settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= request_seen & (ack_q | !selected_carry);
+      ack_q <= request_seen & (ack_q | (!selected_carry & settled));
     end
   end
 
