@@ -42,6 +42,7 @@ module grf_eu_return (
   logic [1:0][6:0]        register_q;
   logic [1:0][7:0]        banks_q;
   logic [1:0][511:0]      data_q;           // even register low, odd register high
+  logic [1:0][1:0]        equal_q;          // dwords of each register are equal
   logic                   write_entry_q;
   logic                   claim_entry_q;
   logic                   writing_q;
@@ -51,11 +52,25 @@ module grf_eu_return (
   assign in_entry = write_entry_q;
 
   // ENTRIES
-  logic [2:0] in_next_bank;
-  logic [7:0] in_banks;
+  logic [2:0]   in_next_bank;
+  logic [7:0]   in_banks;
+  logic [511:0] in_ordered;
+  logic [1:0]   in_equal;
 
   assign in_next_bank = in_register[2:0] + 3'd1;
   assign in_banks = (8'd1 << in_register[2:0]) | (8'd1 << in_next_bank);
+  assign in_ordered = in_register[0] ? {in_data[255:0], in_data[511:256]} : in_data;
+
+  // Tag values are worked out on arrival, off the path of the bank write
+  for (genvar half = 0; half < 2; half++) begin : g_equal
+    logic [6:0] same;
+
+    for (genvar d = 1; d < 8; d++) begin : g_dword
+      assign same[d - 1] = (in_ordered[half * 256 + d * 32 +: 32] == in_ordered[half * 256 +: 32]);
+    end
+
+    assign in_equal[half] = &same;
+  end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic load;
@@ -74,18 +89,21 @@ module grf_eu_return (
     logic [6:0]   entry_register_q;
     logic [7:0]   entry_banks_q;
     logic [511:0] entry_data_q;
+    logic [1:0]   entry_equal_q;
 
     always_ff @(posedge gated_clk) begin
       entry_thread_q <= in_thread;
       entry_register_q <= in_register;
       entry_banks_q <= in_banks;
-      entry_data_q <= in_register[0] ? {in_data[255:0], in_data[511:256]} : in_data;
+      entry_data_q <= in_ordered;
+      entry_equal_q <= in_equal;
     end
 
     assign thread_q[e] = entry_thread_q;
     assign register_q[e] = entry_register_q;
     assign banks_q[e] = entry_banks_q;
     assign data_q[e] = entry_data_q;
+    assign equal_q[e] = entry_equal_q;
   end
 
   // CONTROL
@@ -167,21 +185,9 @@ module grf_eu_return (
   end
 
   // TAGS
-  logic [1:0] dwords_equal;
-
-  for (genvar half = 0; half < 2; half++) begin : g_equal
-    logic [6:0] same;
-
-    for (genvar d = 1; d < 8; d++) begin : g_dword
-      assign same[d - 1] = (data_q[writing_entry_q][half * 256 + d * 32 +: 32] == data_q[writing_entry_q][half * 256 +: 32]);
-    end
-
-    assign dwords_equal[half] = &same;
-  end
-
   assign tag_valid = {writing_q, writing_q};
   assign tag_thread = writing_thread;
   assign tag_register = {writing_odd, writing_even};
-  assign tag_value = dwords_equal;
+  assign tag_value = equal_q[writing_entry_q];
 
 endmodule
