@@ -12,6 +12,9 @@ corner_libs = $(foreach vt,$(FLAVOURS),\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM = fakeram7_64x256
 SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB = $(LIB_DIR)/$(SRAM).lib
@@ -21,6 +24,8 @@ SRAM_LIB = $(LIB_DIR)/$(SRAM).lib
 SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 include tools/tools.mk
+include mk/ci.mk
+include models/model.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -69,6 +74,37 @@ $(EU)/3_place.stamp: FORCE $(EU)/2_floorplan.odb
 $(EU)/3_place.odb: $(EU)/3_place.stamp
 	$(call layout,flow/grf_eu/place.tcl,$(EU)/3_place.log)
 
+EU_CTS_INPUTS = $(EU)/3_place.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+	flow/grf_eu/clock.tcl
+
+$(EU)/4_cts.stamp: FORCE $(EU)/3_place.odb
+	$(call write_stamp,$(EU_CTS_INPUTS))
+
+$(EU)/4_cts.odb: $(EU)/4_cts.stamp
+	$(call layout,flow/grf_eu/clock.tcl,$(EU)/4_cts.log)
+
+EU_ROUTE_INPUTS = $(EU)/4_cts.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+	flow/grf_eu/route.tcl
+
+$(EU)/5_route.stamp: FORCE $(EU)/4_cts.odb
+	$(call write_stamp,$(EU_ROUTE_INPUTS))
+
+$(EU)/5_route.odb: $(EU)/5_route.stamp
+	$(call layout,flow/grf_eu/route.tcl,$(EU)/5_route.log)
+
+EU_FINAL_INPUTS = $(EU)/5_route.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+	flow/grf_eu/final.tcl
+
+$(EU)/6_final.stamp: FORCE $(EU)/5_route.odb
+	$(call write_stamp,$(EU_FINAL_INPUTS))
+
+$(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.spef &: $(EU)/6_final.stamp
+	$(call layout,flow/grf_eu/final.tcl,$(EU)/6_final.log)
+
+# The SRAMs have no layout, so their cells stay empty in the stream.
+$(EU)/6_final.gds: $(EU)/6_final.def
+	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(EU)/6_final_gds.log)
+
 # Gather units at synthesis only: make grf_eu-trial GATHER_UNITS=3
 GATHER_UNITS ?= 2
 EU_TRIAL = $(EU)/trial_gather$(GATHER_UNITS)
@@ -80,31 +116,36 @@ $(EU_TRIAL)/synth.v: $(EU_TRIAL)/synth.stamp
 	$(call synthesize,grf_eu,$(EU_TRIAL),constraints/grf_eu.func.sdc,$(EU_LIBS),$(EU_RTL),GATHER_UNITS=$(GATHER_UNITS),,$(SYNTH_DONT_USE))
 
 # Views of the block for the top: an abstract LEF and a Liberty model for each corner, each corner in a
-# session of its own, from the stage that EU_VIEWS names.
-EU_VIEWS ?= 3_place
+# session of its own, from the stage that EU_VIEWS names. Views of the routed block come from its extracted
+# wires and propagated clock (flow/grf_eu/final.tcl), those of a placement from estimates (abstract.tcl).
+EU_VIEWS ?= 6_final
+EU_VIEW_SCRIPT = $(if $(filter 6_final,$(EU_VIEWS)),flow/grf_eu/final.tcl,flow/grf_eu/abstract.tcl)
 EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abstract/grf_eu_TT.lib \
 	$(EU)/abstract/grf_eu_FF.lib
 
 $(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
 	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl \
-		flow/grf_eu/setup.tcl flow/grf_eu/abstract.tcl,$(EU_VIEWS))
+		flow/grf_eu/setup.tcl $(EU_VIEW_SCRIPT),$(EU_VIEWS))
 
 $(EU)/abstract/grf_eu_SS.lib: $(EU)/abstract/views.stamp
-	CORNER=SS STAGE=$(EU_VIEWS) $(call layout,flow/grf_eu/abstract.tcl,$(EU)/abstract/SS.log)
+	CORNER=SS STAGE=$(EU_VIEWS) VIEWS=1 $(call layout,$(EU_VIEW_SCRIPT),$(EU)/abstract/SS.log)
 
 $(EU)/abstract/grf_eu.lef: $(EU)/abstract/grf_eu_SS.lib
 
 $(EU)/abstract/grf_eu_%.lib: $(EU)/abstract/views.stamp
-	CORNER=$* STAGE=$(EU_VIEWS) $(call layout,flow/grf_eu/abstract.tcl,$(EU)/abstract/$*.log)
+	CORNER=$* STAGE=$(EU_VIEWS) VIEWS=1 $(call layout,$(EU_VIEW_SCRIPT),$(EU)/abstract/$*.log)
 
 grf_eu-synth: $(EU)/1_synth.v
 grf_eu-floorplan: $(EU)/2_floorplan.odb
 grf_eu-place: $(EU)/3_place.odb
+grf_eu-cts: $(EU)/4_cts.odb
+grf_eu-route: $(EU)/5_route.odb
+grf_eu-final: $(EU)/6_final.odb $(EU)/6_final.gds
 grf_eu-views: $(EU_VIEW_FILES)
 grf_eu-trial: $(EU_TRIAL)/synth.v
 	grep -E "^(cells|registers|area|worst slack)" $(EU_TRIAL)/synth_results.rpt
 
-.PHONY: grf_eu-synth grf_eu-floorplan grf_eu-place grf_eu-views grf_eu-trial
+.PHONY: grf_eu-synth grf_eu-floorplan grf_eu-place grf_eu-cts grf_eu-route grf_eu-final grf_eu-views grf_eu-trial
 
 # TOP
 TOP = build/grf_top

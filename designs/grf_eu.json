@@ -12,6 +12,7 @@
     "rtl/grf_eu_gather.sv",
     "rtl/grf_eu_issue.sv",
     "rtl/grf_eu_operand.sv",
+    "rtl/grf_eu_pass_window.sv",
     "rtl/grf_eu_pipe.sv",
     "rtl/grf_eu_queue.sv",
     "rtl/grf_eu_region.sv",
@@ -20,6 +21,7 @@
     "rtl/grf_eu_scatter.sv",
     "rtl/grf_eu_scoreboard.sv",
     "rtl/grf_eu_send.sv",
+    "rtl/grf_eu_span.sv",
     "rtl/grf_eu_tags.sv",
     "rtl/grf_eu_window.sv",
     "rtl/grf_eu_writeback.sv",
@@ -49,7 +51,14 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=compress",
+      "+test=review",
+      "+test=reset",
+      "+test=credits",
+      "+test=encodings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,6 +12,7 @@
     "rtl/grf_eu_gather.sv",
     "rtl/grf_eu_issue.sv",
     "rtl/grf_eu_operand.sv",
+    "rtl/grf_eu_pass_window.sv",
     "rtl/grf_eu_pipe.sv",
     "rtl/grf_eu_queue.sv",
     "rtl/grf_eu_region.sv",
@@ -20,6 +21,7 @@
     "rtl/grf_eu_scatter.sv",
     "rtl/grf_eu_scoreboard.sv",
     "rtl/grf_eu_send.sv",
+    "rtl/grf_eu_span.sv",
     "rtl/grf_eu_tags.sv",
     "rtl/grf_eu_window.sv",
     "rtl/grf_eu_writeback.sv",
@@ -76,7 +78,6 @@
     "top": "grf_top_tb",
     "files": [
       "model/grf_model_pkg.sv",
-      "tb/grf_exec_pipe.sv",
       "tb/grf_top_bench_pkg.sv",
       "tb/grf_top_tb.sv"
     ],
@@ -84,13 +85,21 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fabric",
+      "+test=csr",
+      "+test=reset",
+      "+test=credits",
+      "+test=send",
+      "+test=return",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/grf_model_pkg.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "grf_eu"
   ],
   "platform": "asap7",
   "flow": {
