@@ -565,7 +565,6 @@ package grf_model_pkg;
     int broadcast_max;
     int sends;
     int returns;
-    bit verbose;
 
     function new(string name);
       this.name = name;
@@ -577,7 +576,6 @@ package grf_model_pkg;
       passes = 0;
       sends = 0;
       returns = 0;
-      verbose = 0;
       keep_history = 0;
       collapsed_count = 0;
       broadcast_min = 0;
@@ -752,8 +750,6 @@ package grf_model_pkg;
       if (collapsed) collapsed_count++;
       current = instruction;
       current_passes.delete();
-      if (verbose)
-        $display("%s: %0d %s%s", name, cycle, instruction.text(), collapsed ? " collapsed" : "");
     endfunction
 
     // Operands of pass p of the current instruction, from the model as it stands

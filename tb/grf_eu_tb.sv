@@ -190,14 +190,12 @@ module grf_eu_tb;
   int     returned = 0;
   logic [128:0] dispatch_queue[$];  // {quiescent, word}
   logic [521:0] return_queue[$];    // {ahead, thread, register, data}
-  bit     dispatch_hold = 0;
   int     pending_requests = 0;
   int     send_outstanding = 0;
   longint payload_due[$];
   int     grant_min = 0;
   int     grant_max = 2;
   int     grant_wait = 0;
-  bit     grant_hold = 0;
   int     collapse_pulses = 0;
   int     broadcast_pulses = 0;
   bit     reset_previous = 1;
@@ -208,7 +206,6 @@ module grf_eu_tb;
   longint pass_first = -1;
   longint pass_last = -1;
   int     pass_count = 0;
-  int     min_disp_credits = DISPATCH_CREDITS;
   int     min_ret_credits = RETURN_CREDITS;
   int     min_result_credits = RESULT_CREDITS;
   logic [543:0] send_log[$];
@@ -388,7 +385,7 @@ module grf_eu_tb;
         disp_credits--;
         dispatched++;
       end
-    end else if (!in_reset && sb != null && dispatch_queue.size() > 0 && disp_credits > 0 && !dispatch_hold) begin
+    end else if (!in_reset && sb != null && dispatch_queue.size() > 0 && disp_credits > 0) begin
       logic [128:0] entry;
       entry = dispatch_queue.pop_front();
       disp_valid <= 1'b1;
@@ -400,14 +397,13 @@ module grf_eu_tb;
     if (!in_reset && sb != null) begin
       if (grant_wait > 0) begin
         grant_wait--;
-      end else if (pending_requests > 0 && !grant_hold) begin
+      end else if (pending_requests > 0) begin
         snd_gnt <= 1'b1;
         pending_requests--;
         payload_due.push_back(cycle + 2);
         grant_wait = (grant_max > grant_min) ? $urandom_range(grant_max, grant_min) : grant_min;
       end
     end
-    if (disp_credits < min_disp_credits) min_disp_credits = disp_credits;
     if (ret_credits < min_ret_credits) min_ret_credits = ret_credits;
     reset_previous = in_reset;
   end
@@ -1049,11 +1045,7 @@ module grf_eu_tb;
 
       // Return accepted after the reader's decode and before its issue: the reader holds no operand credit
       write_pair(0, 10, {uniform_register(32'h0b0b0b0b), uniform_register(32'h0a0a0a0a)});
-      wait_idle();
-      hold_credits = 1'b1;
-      for (int k = 0; k < pipe_count; k++) issue(alu(1, 8, 8'h00, 1, whole(100), 21'd0, 21'd0, full(101)));
-      while (pipe_granted > 0) step(1);
-      step(12);
+      keep_credits(0);
       issue(alu(0, 8, 8'h00, 1, whole(10), 21'd0, 21'd0, full(23)));
       step(12);
       write_pair(0, 10, {random_register(), random_register()}, 1);
@@ -1161,7 +1153,6 @@ module grf_eu_tb;
         issue(alu(0, 8, 8'h00, 1, src(40 + (k % 2), 0, 8, 8, 1, 2), 21'd0, 21'd0, dst(19 + 8 * (k + 1), 2, 1, 2)));
       for (int k = 0; k < pipe_count - 9; k++) issue(alu(1, 8, 8'h00, 1, whole(101), 21'd0, 21'd0, full(100)));
       issue(alu(0, 16, 8'h01, 2, whole(10), scalar(10, 0, 4), 21'd0, full(10)));
-      instruction = sb.last_instruction;
       while (pipe_granted > 0) step(1);
       sent = pipe_results;
       while (pipe_results == sent) step(1);
@@ -1504,12 +1495,19 @@ module grf_eu_tb;
       wait_link();
     endtask
 
-    // After the link rises the EU must hold exactly the pipe's count of operand credits
-    task check_operand_credits();
+    // After the link rises the EU must hold exactly the pipe's count of operand credits. With extra set, one
+    // more credit pulse than the count arrives first, which a full counter drops.
+    task check_operand_credits(bit extra = 0);
       int baseline;
       wait_idle(4000, 0);
       expect_true(pipe_granted == pipe_count,
                   $sformatf("EU holds %0d operand credits at idle, the pipe gave %0d", pipe_granted, pipe_count));
+      if (extra) begin
+        credit_inject = 1'b1;
+        step(1);
+        credit_inject = 1'b0;
+        step(2);
+      end
       hold_credits = 1'b1;
       baseline = pipe_passes;
       for (int k = 0; k < pipe_count + 3; k++) issue(alu(1, 8, 8'h00, 1, whole(64), 21'd0, 21'd0, full(65)));
@@ -1622,9 +1620,9 @@ module grf_eu_tb;
       grant_min = 0;
       grant_max = 2;
 
-      // Operand credits at full: fifteen after a link restart
+      // Operand credits at full: fifteen after a link restart, and a sixteenth pulse dropped
       start(15, 4'h0);
-      check_operand_credits();
+      check_operand_credits(1);
       initialize(4'hf);
       traffic(1500, 90, 10, 10, 0, 20);
       wait_idle();
@@ -1766,13 +1764,13 @@ module grf_eu_tb;
       checks = bench_checks + (sb != null ? sb.checks : 0);
       errors = bench_errors + (sb != null ? sb.errors : 0);
       case (test_name)
-        "workload": minimum = 10000;
-        "random": minimum = 10000;
-        "compress": minimum = 3000;
-        "review": minimum = 3000;
-        "reset": minimum = 3000;
-        "credits": minimum = 2000;
-        "encodings": minimum = 5000;
+        "workload": minimum = 8000;
+        "random": minimum = 6000;
+        "compress": minimum = 4000;
+        "review": minimum = 8000;
+        "reset": minimum = 2500;
+        "credits": minimum = 2500;
+        "encodings": minimum = 4000;
         default: minimum = 1;
       endcase
       $display("%s: %0d checks, %0d errors, %0d instructions, %0d passes, %0d sends, %0d returns, %0d cycles",

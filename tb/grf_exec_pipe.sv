@@ -71,8 +71,9 @@ module grf_exec_pipe
     res_info <= '0;
 
     // LINK
-    // The partner goes silent once it has seen the link low, and reloads on the rise.
-    if (res_link !== 1'b1) begin
+    // The partner goes silent once it has seen the link low, and reloads on the rise. It also waits until the
+    // bench has seen a reset act, because the outputs mean nothing before that.
+    if (res_link !== 1'b1 || !checking) begin
       if (checking && (opnd_valid === 1'b1 || res_credit === 1'b1)) link_faults++;
       waiting_info.delete();
       waiting_data.delete();
