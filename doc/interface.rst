@@ -86,8 +86,11 @@ a link output: ``ret_link`` for message return, ``snd_link`` for send, and
 ``euN_res_link`` for both north interfaces of EU N (results and operand
 credits).
 
-- A link output is 0 while the core domain is in reset, and rises on the third
-  ``core_clk`` edge after the domain leaves reset. It is driven from a flop.
+- A link output is 0 while the core domain is in reset and is driven from a
+  flop. At the partition, ``res_link`` rises on the second edge after the
+  first edge that samples ``core_rst_n`` at 1. At the top, ``ret_link`` and
+  ``snd_link`` rise on the third edge that samples the synchronized reset
+  released, and ``euN_res_link`` follows its partition.
 - The block accepts a transfer or a credit only in a cycle whose link value is
   1. Inputs in a cycle whose link value is 0 are dropped.
 - A partner sends no transfer and no credit after it has sampled its link at 0,
@@ -394,9 +397,13 @@ the destination.
 Operand and result formats
 --------------------------
 
+Byte b of a register is bits 8b+7 to 8b, and elements are little-endian.
 Each data bus is eight 32-bit lanes, lane i in bits 32i+31 to 32i. An element
 of one or two bytes lies in the low bytes of its lane, and the lane's other
-bytes are 0. The bus of a source beyond the source count is all zeros.
+bytes are 0. The bus of a source beyond the source count is all zeros. On
+``ret_data`` and ``snd_data``, bits 255 to 0 carry the first register of the
+pair and bits 511 to 256 the second. ``opnd_info`` carries the instruction's
+execution-size code as it was given (3 stays 3).
 
 ``opnd_info[33:0]``:
 
@@ -510,7 +517,9 @@ Where requests meet
      - Not accepted: ``csr_ack`` stays 0. After the reset the master starts
        again with ``csr_req`` low.
    * - Credits at zero
-     - The sender waits. No transfer is lost or duplicated.
+     - The sender waits. No transfer is lost or duplicated. How many
+       instructions an EU holds while issue is stopped (nine or ten) is not
+       fixed, since the dispatch credits bound the sender.
    * - Credits at full
      - A credit pulse beyond the counter's maximum (15) is dropped; partners
        never send more than their stated count.
