@@ -9,4 +9,5 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ex
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -area $area -width 1200 $::env(PICTURE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
+save_image -area $area -width $width $::env(PICTURE)

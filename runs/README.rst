@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS) with 5% OCV in the functional mode unless a record says otherwise; hold
+is at the corner named. Area is the standard-cell area without SRAMs or
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+   * - first synthesis (two and three gather units)
+     - ``grf_eu``
+     - synthesis
+     - -109 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,682 / 10,704
+   * - first placement
+     - ``grf_eu``
+     - placement
+     - +22.5
+     - 0
+     - +8.2 (SS)
+     - not routed
+     - not routed
+     - 11,850
+   * - first placement
+     - ``grf_top``
+     - placement
+     - +61.5
+     - 0
+     - +14.4 (SS)
+     - not routed
+     - not routed
+     - 6,375
+
+Records:
+
+- First synthesis and the number of gather units
+- First placement of both levels
