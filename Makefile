@@ -25,6 +25,7 @@ SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 include tools/tools.mk
 include mk/ci.mk
+include mk/docs.mk
 include models/model.mk
 
 .DELETE_ON_ERROR:
