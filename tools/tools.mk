@@ -14,14 +14,27 @@ synthesize = $(SYNTH) --run-record $(2)/synth_run.json tools/synth.tcl top $(1) 
 count_cells = $(SYNTH) counts $(addprefix --lib ,$(2)) --top $(1) -o $(4) $(3)
 
 # PLACE AND ROUTE
-# $(call layout,SCRIPT,LOG) runs an OpenROAD Tcl script from the project's root.
+# $(call layout,SCRIPT,LOG) runs an OpenROAD Tcl script from the project's root, on eight threads.
 PNR = laypnr
-layout = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+PNR_THREADS ?= 8
+layout = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 
 # PICTURES
 # $(call picture,SCRIPT) runs an OpenROAD Tcl script in the open openroad, which draws.
 OPENROAD = openroad
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -gui $(1)
+
+# STREAM
+# $(call stream,TOP,DEF,LEFS,GDS,EMPTY_CELLS,OUT,LOG) merges a DEF with the layouts of its cells in KLayout,
+# through the open flow's merge script and the platform's layer map. The technology file is made beside the
+# DEF, because KLayout takes its LEF paths from the DEF's folder and drops the vias of a LEF it can't find.
+KLAYOUT = klayout
+PYTHON ?= python3
+stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(basename $(6)).lyt --lef-files $(3) --reference-dir $(dir $(2)) \
+	&& GDS_ALLOW_EMPTY='$(5)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(4)" \
+	-rd seal_file= -rd layer_map= -rd tech_file=$(basename $(6)).lyt -rd out_file=$(6) \
+	-r $(FLOW_HOME)/util/def2stream.py > $(7) 2>&1
 
 # SIMULATION AND EQUIVALENCE
 SIM = poppy
@@ -34,5 +47,8 @@ tool_versions:
 	@$(SIM) --version
 	@$(EQUIV) --version
 	@$(OPENROAD) -version
+	@$(KLAYOUT) -v
 
 .PHONY: tool_versions
+
+include tools/eqcheck.mk
