@@ -92,7 +92,8 @@
       "+test=credits",
       "+test=send",
       "+test=return",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

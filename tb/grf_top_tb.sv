@@ -838,6 +838,7 @@ module grf_top_tb;
 
   int fab_fall_edges = 0;
   int fab_rise_edges = 100;
+  int fab_last_high = 100;                                 // edges high before the latest fall
   bit fab_checking = 1'b0;
   logic [575:0] fab_history[2];
   longint fab_words = 0;
@@ -854,6 +855,7 @@ module grf_top_tb;
   always @(posedge fab_clk) begin
     logic [575:0] seen;
     if (!fab_rst_n) begin
+      if (fab_fall_edges == 0) fab_last_high = fab_rise_edges;
       fab_fall_edges++;
       fab_rise_edges = 0;
     end else begin
@@ -865,7 +867,8 @@ module grf_top_tb;
       bit zero_only;
       bit exact_only;
       zero_only = (!fab_rst_n && fab_fall_edges >= 5) || (fab_rst_n && fab_rise_edges <= 4);
-      exact_only = (!fab_rst_n && fab_fall_edges <= 3) || (fab_rst_n && fab_rise_edges >= 6);
+      // A fall soon after a release meets a pipeline that still holds the zeros of that reset.
+      exact_only = (!fab_rst_n && fab_fall_edges <= 3 && fab_last_high >= 6) || (fab_rst_n && fab_rise_edges >= 6);
       if (zero_only && seen !== '0) fail($sformatf("fab_out not zero in fab reset: %h", seen));
       if (exact_only && seen !== fab_history[1])
         fail($sformatf("fab_out %h, expected %h (edges with fab_rst_n low %0d, high %0d)", seen, fab_history[1],
@@ -1853,7 +1856,6 @@ module grf_top_tb;
 
   task automatic test_return();
     int numbers[$] = '{0, 1, 63, 64, 126, 127, 37};
-    logic [511:0] first_data;
 
     // Every EU and thread, register pairs at both ends of the file
     for (int t = 0; t < 4; t++)
@@ -1874,25 +1876,55 @@ module grf_top_tb;
       end
     wait_idle(4000, "reads of returned pairs");
 
-    // Elements that cross into the next register, from every source slot
+    // Elements that cross into the next register, from every source slot. A send of another register in the
+    // same bank goes just before, so a bank that is wrongly left unread shows stale data.
+    for (int t = 0; t < 4; t++)
+      foreach (numbers[i])
+        for (int e = 0; e < EUS; e++) queue_return(e, t, (numbers[i] + 9) % 128, {16{$urandom}});
+    wait_idle(3000, "returns next to the boundary registers");
     for (int e = 0; e < EUS; e++)
       for (int slot = 0; slot < 3; slot++)
         foreach (numbers[i]) begin
           logic [20:0] sources[3];
           int size_code;
+          int thread;
           size_code = 1 + $urandom_range(1);
+          thread = $urandom_range(3);
           for (int s = 0; s < 3; s++) sources[s] = make_source(0, 4 * s, 0, 0, 0, 2);
           sources[slot] = make_source(numbers[i], size_code == 1 ? 31 : 29 + $urandom_range(2), 0, $urandom_range(3),
                                       0, size_code);
-          lanes[e].push_dispatch(make_alu($urandom_range(3), $urandom_range(2), 3, $urandom_range(63), sources[0],
-                                          sources[1], sources[2], make_dest(110, 0, 1, 2)));
+          lanes[e].push_dispatch(make_send(thread, (numbers[i] + 9) % 128, $urandom));
+          lanes[e].push_dispatch(make_alu(thread, $urandom_range(2), 3, $urandom_range(63), sources[0], sources[1],
+                                          sources[2], make_dest(110, 0, 1, 2)));
           // Gathered, with only the last lane starting at byte 31 or beyond
           sources[slot] = size_code == 1 ? make_source(numbers[i], 17, 4, 3, 1, 1)
                                          : make_source(numbers[i], 3 + $urandom_range(1), 4, 3, 1, 2);
-          lanes[e].push_dispatch(make_alu($urandom_range(3), 0, 3, $urandom_range(63), sources[0], sources[1],
-                                          sources[2], make_dest(112, 0, 1, 2)));
+          lanes[e].push_dispatch(make_send(thread, (numbers[i] + 9) % 128, $urandom));
+          lanes[e].push_dispatch(make_alu(thread, 0, 3, $urandom_range(63), sources[0], sources[1], sources[2],
+                                          make_dest(112, 0, 1, 2)));
+          // The next slot reads another register of the bank that the crossing element needs
+          sources[(slot + 1) % 3] = make_source((numbers[i] + 9) % 128, 0, 4, 3, 1, 2);
+          lanes[e].push_dispatch(make_alu(thread, 0, 3, $urandom_range(63), sources[0], sources[1], sources[2],
+                                          make_dest(116, 0, 1, 2)));
+          sources[slot] = make_source(numbers[i], size_code == 1 ? 31 : 29 + $urandom_range(2), 0, $urandom_range(3),
+                                      0, size_code);
+          lanes[e].push_dispatch(make_alu(thread, 0, 3, $urandom_range(63), sources[0], sources[1], sources[2],
+                                          make_dest(118, 0, 1, 2)));
         end
     wait_idle(3000, "elements across a register boundary");
+
+    // Replicated elements at every byte offset and size, in every source slot
+    for (int e = 0; e < EUS; e++)
+      for (int offset = 0; offset < 32; offset++)
+        for (int size_code = 0; size_code < 3; size_code++) begin
+          logic [20:0] sources[3];
+          for (int s = 0; s < 3; s++)
+            sources[s] = make_source(numbers[$urandom_range(numbers.size() - 1)], (offset + 11 * s) % 32, 0,
+                                     $urandom_range(3), 0, (size_code + s) % 3);
+          lanes[e].push_dispatch(make_alu($urandom_range(3), 0, 3, $urandom_range(63), sources[0], sources[1],
+                                          sources[2], make_dest(114, 0, 1, 2)));
+        end
+    wait_idle(3000, "replicated elements at every offset");
 
     // Returns to EU 6 and 7 are dropped and change no EU
     for (int t = 0; t < 4; t++) begin
