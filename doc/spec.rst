@@ -429,10 +429,12 @@ Sizes and margins
 -----------------
 
 - Bank stack: four banks of 46.8 um make a column of 187.2 um.
-- Partition: 150 um by 230 um at 54% starting utilization (synthesized cells
-  after scan replacement, plus SRAMs, over the core). The eight SRAMs take
-  12,449 um2, 36% of the core, which leaves about 6,200 um2 for cells. The
-  first synthesis sets the width.
+- Partition: 54% starting utilization (synthesized cells after scan
+  replacement, plus SRAMs, over the core), at a height of 230 um. The first
+  plan of 150 um by 230 um left about 6,200 um2 for cells beside the SRAMs'
+  12,449 um2. The first synthesis gave about 10,800 um2 of cells, so the
+  partition is 190.9 um wide (a core of 43,020 um2), and the SRAMs take 29%
+  of it.
 - Issue: one cycle of 808 ps after setup uncertainty.
 - Read stage: about 550 ps after the SRAM's clock-to-output, for up to about
   110 um of wire from the far bank's pins, an eight-to-one bank select and
@@ -444,6 +446,16 @@ Sizes and margins
 - Static IR drop: 1.0% in the partition and 2.0% in the top, 3% in total,
   with 5 mW for each SRAM (an estimate).
 - Vt: LVT throughout, SLVT only where repair needs it, at most 28% of cells.
+- Cells: about 68,000 synthesized per partition with two gather units (three
+  give 76,500) and 19,000 in the top alone. As placed that is about 500,000
+  for the whole block, against the 280,000 first planned. Every register is a
+  flop with an inverted output and an inverter, and the buffers of the queue,
+  windows, operands, results, returns and sends come to about 14,000 bits per
+  EU. The planned size is corrected rather than the function.
+- Clock balance across the levels: the top's trunk is balanced so that the
+  mean clock arrival at each partition's flops lies within 30 ps of the mean
+  arrival at the top's own flops (5% of the period is 42 ps, and the port
+  budgets count from the mean arrival).
 
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
