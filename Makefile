@@ -26,6 +26,7 @@ SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 include tools/tools.mk
 include mk/ci.mk
 include mk/docs.mk
+include mk/checks.mk
 include models/model.mk
 
 .DELETE_ON_ERROR:
@@ -106,6 +107,19 @@ $(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.spef &: $(EU)/6_final.stamp
 $(EU)/6_final.gds: $(EU)/6_final.def
 	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(EU)/6_final_gds.log)
 
+# ECO ROUND
+# make grf_eu-eco repairs the final layout against the parasitics of the sign-off run in ECO_FROM (by
+# default the level's own), routes the changes and writes the final stage again; make grf_eu-final then
+# streams it anew.
+define eco_rules
+$(1)-eco: build/$(1)/6_final.odb
+	ECO_FROM=$$(or $$(ECO_FROM),build/signoff/$(1)) $$(call layout,flow/$(1)/eco.tcl,build/$(1)/7_eco.log)
+
+.PHONY: $(1)-eco
+endef
+
+$(foreach level,grf_eu grf_top,$(eval $(call eco_rules,$(level))))
+
 # Gather units at synthesis only: make grf_eu-trial GATHER_UNITS=3
 GATHER_UNITS ?= 2
 EU_TRIAL = $(EU)/trial_gather$(GATHER_UNITS)
@@ -122,7 +136,7 @@ $(EU_TRIAL)/synth.v: $(EU_TRIAL)/synth.stamp
 EU_VIEWS ?= 6_final
 EU_VIEW_SCRIPT = $(if $(filter 6_final,$(EU_VIEWS)),flow/grf_eu/final.tcl,flow/grf_eu/abstract.tcl)
 EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abstract/grf_eu_TT.lib \
-	$(EU)/abstract/grf_eu_FF.lib
+	$(EU)/abstract/grf_eu_FF.lib $(if $(filter 6_final,$(EU_VIEWS)),$(EU)/abstract/grf_eu_SS.clock)
 
 $(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
 	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl \
@@ -131,7 +145,7 @@ $(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
 $(EU)/abstract/grf_eu_SS.lib: $(EU)/abstract/views.stamp
 	CORNER=SS STAGE=$(EU_VIEWS) VIEWS=1 $(call layout,$(EU_VIEW_SCRIPT),$(EU)/abstract/SS.log)
 
-$(EU)/abstract/grf_eu.lef: $(EU)/abstract/grf_eu_SS.lib
+$(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.clock: $(EU)/abstract/grf_eu_SS.lib
 
 $(EU)/abstract/grf_eu_%.lib: $(EU)/abstract/views.stamp
 	CORNER=$* STAGE=$(EU_VIEWS) VIEWS=1 $(call layout,$(EU_VIEW_SCRIPT),$(EU)/abstract/$*.log)
@@ -179,11 +193,45 @@ $(TOP)/3_place.stamp: FORCE $(TOP)/2_floorplan.odb
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	$(call layout,flow/grf_top/place.tcl,$(TOP)/3_place.log)
 
+TOP_CTS_INPUTS = $(TOP)/3_place.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+	flow/grf_top/setup.tcl flow/grf_top/clock.tcl
+
+$(TOP)/4_cts.stamp: FORCE $(TOP)/3_place.odb
+	$(call write_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
+	$(call layout,flow/grf_top/clock.tcl,$(TOP)/4_cts.log)
+
+TOP_ROUTE_INPUTS = $(TOP)/4_cts.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+	flow/grf_top/setup.tcl flow/grf_top/route.tcl
+
+$(TOP)/5_route.stamp: FORCE $(TOP)/4_cts.odb
+	$(call write_stamp,$(TOP_ROUTE_INPUTS))
+
+$(TOP)/5_route.odb: $(TOP)/5_route.stamp
+	$(call layout,flow/grf_top/route.tcl,$(TOP)/5_route.log)
+
+TOP_FINAL_INPUTS = $(TOP)/5_route.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+	flow/grf_top/setup.tcl flow/grf_top/final.tcl
+
+$(TOP)/6_final.stamp: FORCE $(TOP)/5_route.odb
+	$(call write_stamp,$(TOP_FINAL_INPUTS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
+	$(call layout,flow/grf_top/final.tcl,$(TOP)/6_final.log)
+
+# The partition's cells come from its own stream, which holds its standard cells too.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(EU)/6_final.gds
+	$(call stream,grf_top,$<,$(CELL_LEFS) $(EU)/abstract/grf_eu.lef,$(CELL_GDS) $(EU)/6_final.gds,fakeram.*,$@,$(TOP)/6_final_gds.log)
+
 grf_top-synth: $(TOP)/1_synth.v
 grf_top-floorplan: $(TOP)/2_floorplan.odb
 grf_top-place: $(TOP)/3_place.odb
+grf_top-cts: $(TOP)/4_cts.odb
+grf_top-route: $(TOP)/5_route.odb
+grf_top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
-.PHONY: grf_top-synth grf_top-floorplan grf_top-place
+.PHONY: grf_top-synth grf_top-floorplan grf_top-place grf_top-cts grf_top-route grf_top-final
 
 # TIMING
 # make grf_eu-timing STAGE=3_place writes the worst paths, WNS and TNS of both modes at the slow corner.

@@ -35,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_data[5]", "disp_data[95]", "res_info[23]"]
+reason = "reserved bits of the instruction word and the result info, which the interface note says are ignored"

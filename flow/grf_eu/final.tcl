@@ -1,0 +1,34 @@
+if {![info exists ::env(VIEWS)]} {
+    set timing_corners {SS FF}
+    source flow/grf_eu/setup.tcl
+
+    read_db $build/5_route.odb
+    set ::clock_tree_built 1
+    read_flow_constraints constraints/grf_eu.func.sdc
+    set_wire_values
+    set_extraction_rules_file $platform/rcx_patterns.rules
+
+    # FILL
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_placement
+
+    # Extraction drops the router's patches, so the database and the DEF are written first.
+    utilization_report $build/6_final_utilization.rpt
+    save_stage $build 6_final
+
+    # PARASITICS
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/6_final.spef
+    read_spef $build/6_final.spef
+    report_stage_timing $build/6_final_timing.rpt
+
+} else {
+    # VIEWS
+    # One corner (CORNER) a session: with several corners loaded, the fast model takes the slow
+    # clock-to-output.
+    source flow/grf_eu/setup.tcl
+    read_db $build/6_final.odb
+    read_spef $build/6_final.spef
+    write_block_views $design constraints/grf_eu.func.sdc $build/abstract $corner
+}

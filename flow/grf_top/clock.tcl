@@ -1,0 +1,54 @@
+set timing_corners {SS FF}
+source flow/grf_top/setup.tcl
+
+read_db $build/3_place.odb
+read_flow_constraints constraints/grf_top.func.sdc
+set_wire_values
+restrict_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform prices clock wires at about 51 ohm/um, but the trees run on M4 to M7, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+# CLOCK TREES
+# The partitions' models give the insertion delay behind each clock pin, which the tree balances against
+# the top's own registers, so each partition's pin is reached that much earlier. Skew is bounded because
+# port budgets count from the mean arrival.
+clock_tree_synthesis -max_skew 30 -max_slew 70
+release_repair_cells
+detailed_placement
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+read_flow_constraints constraints/grf_top.func.sdc
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+set file [open $partition_views/grf_eu_SS.clock]
+regexp {mean_arrival_ps ([0-9.]+)} [read $file] -> insertion
+close $file
+balance_block_clocks $partition core_clk $insertion BUFx4f_ASAP7_75t_L
+release_repair_cells
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing $build/4_cts_tree_timing.rpt
+
+# REPAIR
+# Setup buffers leave the spine's regions before legalization, as at placement. Hold buffers stand at the
+# registers that they serve, so they keep the region of their register and are placed after.
+set_opt_config -area_per_period 10
+repair_design
+repair_timing -setup
+release_repair_cells
+detailed_placement
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+restrict_cells
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing $build/4_cts_timing.rpt
+report_cts -out_file $build/4_cts_tree.rpt
+utilization_report $build/4_cts_utilization.rpt
+save_stage $build 4_cts
