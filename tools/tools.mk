@@ -40,6 +40,13 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATF
 SIM = poppy
 EQUIV = eqcheck
 
+# $(call simulate,FILE_LIST,TOP,SEED,LOG) compiles and runs a four-state simulation.
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) > $(4) 2>&1
+# Options of a file list: gate netlists run with zero delays, include folders, defines.
+SIM_ZERO_DELAY = -nospecify
+sim_include = +incdir+$(1)
+sim_define = +define+$(1)
+
 # Versions, for the record of each build.
 tool_versions:
 	@$(SYNTH) --version
