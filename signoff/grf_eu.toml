@@ -1,6 +1,10 @@
 include = "signoff/grf_eu.limits.toml"
 design = "designs/grf_eu.json"
 
+# The clock audit of the routed partition (90,000 cells and 600,000 fillers) ran past its hour on a
+# loaded machine.
+patience = 8
+
 [files]
 synth = "build/grf_eu/1_synth.v"
 def = "build/grf_eu/6_final.def"
