@@ -46,7 +46,24 @@ partitions.
      - not routed
      - 6,375
 
+   * - partition route and whole sign-off run
+     - ``grf_eu``
+     - final (GDS)
+     - +3.5 (flow), +1.7 (sign-off)
+     - 0
+     - +4.5 (FF, flow), +3.7 (sign-off)
+     - 0
+     - 6
+     - 12,224
+
+A clean clone of commit ``6ac3edb`` ran the CI steps in 33 minutes with all
+eleven passing (lock; function checks with mutants at both levels; the
+partition's flow through its final stage and the top's through placement;
+early sign-off runs; floorplan checks; equivalence of both levels), and gave
+the partition's final netlist bit for bit.
+
 Records:
 
 - First synthesis and the number of gather units
 - First placement of both levels
+- Partition clock tree, routing and the first whole sign-off run
