@@ -135,12 +135,14 @@ module grf_eu_tb;
   bit   checking = 0;
   int   pipe_count = 12;
   int   pipe_latency = 3;
+  int   pipe_capacity = 24;
   logic hold_operands = 1'b0;
   logic hold_credits = 1'b0;
   logic hold_results = 1'b0;
   logic checking_q = 1'b0;
   int   pipe_count_q = 12;
   int   pipe_latency_q = 3;
+  int   pipe_capacity_q = 24;
   logic hold_operands_q = 1'b0;
   logic hold_credits_q = 1'b0;
   logic hold_results_q = 1'b0;
@@ -167,6 +169,7 @@ module grf_eu_tb;
     .res_link        (res_link),
     .operand_credits (pipe_count_q),
     .latency         (pipe_latency_q),
+    .capacity        (pipe_capacity_q),
     .hold_operands   (hold_operands_q),
     .hold_credits    (hold_credits_q),
     .hold_results    (hold_results_q),
@@ -208,6 +211,10 @@ module grf_eu_tb;
   int     pass_count = 0;
   int     min_ret_credits = RETURN_CREDITS;
   int     min_result_credits = RESULT_CREDITS;
+  int     ret_pulses = 0;
+  longint res_credit_first = -1;
+  longint res_credit_last = -1;
+  int     res_credit_count = 0;
   logic [543:0] send_log[$];
   int     reset_faults = 0;
   string  reset_fault_first = "";
@@ -288,9 +295,15 @@ module grf_eu_tb;
       end
       if (ret_credit === 1'b1) begin
         ret_credits++;
+        ret_pulses++;
         if (ret_credits > RETURN_CREDITS) fail("ret_credit beyond the two return entries");
       end
-      if (res_credit === 1'b1) sb.observe_result_credit(pin);
+      if (res_credit === 1'b1) begin
+        sb.observe_result_credit(pin);
+        if (res_credit_first < 0) res_credit_first = pin;
+        res_credit_last = pin;
+        res_credit_count++;
+      end
       if (pipe_result_credits < min_result_credits) min_result_credits = pipe_result_credits;
 
       // SEND
@@ -346,6 +359,7 @@ module grf_eu_tb;
     checking_q <= checking;
     pipe_count_q <= pipe_count;
     pipe_latency_q <= pipe_latency;
+    pipe_capacity_q <= pipe_capacity;
     hold_operands_q <= hold_operands;
     hold_credits_q <= hold_credits;
     hold_results_q <= hold_results;
@@ -1414,6 +1428,225 @@ module grf_eu_tb;
       wait_idle();
     endtask
 
+    // Source-less SIMD8 writers in thread 1 to r19, r27 and on, all in bank 3. Partial ones are read-modify-writes,
+    // which hold the bank for two cycles each.
+    task bank_three_stream(int count, bit partial);
+      for (int k = 0; k < count; k++)
+        issue(alu(1, 8, 8'h07 | 8'((k % 8) << 3), 0, 21'd0, 21'd0, 21'd0,
+                  partial ? dst(19 + 8 * k, 2, 1, 2) : full(19 + 8 * k)));
+    endtask
+
+    // Withheld results start to drain into bank 3 once every writer has issued
+    task release_stream(int baseline, int passes, int delay);
+      while (pipe_passes - baseline < passes) step(1);
+      step(2);
+      hold_results = 1'b0;
+      step(delay);
+    endtask
+
+    // A send of each returned pair as soon as its ret_credit pulse is seen
+    int credited_pairs;
+    int credit_pulses_seen;
+
+    task step_and_collect(int count);
+      step(1);
+      while (ret_pulses > credit_pulses_seen && credited_pairs < count) begin
+        issue(send_word(0, 2 + 8 * credited_pairs, 32'h5e000000 | 32'(credited_pairs)));
+        credit_pulses_seen++;
+        credited_pairs++;
+      end
+    endtask
+
+    // Returns wait behind writes to the bank of their second register. A read of the first register, dispatched
+    // with each return or a cycle after it, must wait for the return's write, and a send dispatched at each
+    // ret_credit pulse must see the returned pair. The third and fourth returns go out as soon as a credit comes back.
+    task review_return_outstanding();
+      set_enables(2'b11);
+      for (int round = 0; round < 16; round++) begin
+        int count;
+        int sent;
+        int baseline;
+        int waited;
+        count = 1 + round % 4;
+        for (int k = 0; k < 4; k++) write_pair(0, 2 + 8 * k, {random_register(), random_register()});
+        wait_idle();
+        hold_results = 1'b1;
+        baseline = pipe_passes;
+        bank_three_stream(12, (round / 2) % 2 == 0);
+        release_stream(baseline, 12, round / 4);
+
+        sent = 0;
+        credited_pairs = 0;
+        credit_pulses_seen = ret_pulses;
+        waited = 0;
+        while (credited_pairs < count && waited < 400) begin
+          if (sent < count && return_queue.size() == 0 && ret_credits > 0) begin
+            write_pair(0, 2 + 8 * sent, {random_register(), random_register()});
+            if (round % 2 == 1) step_and_collect(count);
+            issue(alu(0, 8, 8'h00, 1, whole(2 + 8 * sent), 21'd0, 21'd0, full(44 + sent)));
+            sent++;
+          end
+          step_and_collect(count);
+          waited++;
+        end
+        expect_true(credited_pairs == count,
+                    $sformatf("%0d of %0d returns behind bank-3 writes credited", credited_pairs, count));
+        wait_idle();
+      end
+    endtask
+
+    // Readers with tagged sources wait for operand credits, at issue and in decode, while returns into the tagged
+    // registers are accepted into either return entry and held behind writes to bank 3. The decoded tag flags
+    // must be cleared, and the readers must wait for the returns' writes.
+    task review_return_flags();
+      for (int round = 0; round < 24; round++) begin
+        grf_instruction instruction;
+        int baseline;
+        int first;
+        int fillers;
+        set_enables(2'b10);
+        write_pair(0, 2, {uniform_register($urandom()), uniform_register($urandom())});
+        write_pair(0, 10, {uniform_register($urandom()), uniform_register($urandom())});
+        if ((round / 6) % 2 == 1) write_pair(0, 60, {random_register(), random_register()});
+        wait_idle();
+
+        // Nothing outstanding: both tagged reads collapse
+        issue_alone(alu(0, 8, 8'h00, 1, src(2, 0, 0, 8, 1, 4), 21'd0, 21'd0, full(46)), instruction);
+        expect_true(instruction.collapsed, "r2<0;8,1> not collapsed with its tag set and nothing outstanding");
+        issue_alone(alu(0, 8, 8'h00, 1, src(11, 8, 0, 1, 0, 4), 21'd0, 21'd0, full(46)), instruction);
+        expect_true(instruction.collapsed, "r11.8<0;1,0> not collapsed with its tag set and nothing outstanding");
+
+        // Writes to bank 3 wait in the pipe, and fillers use up the operand credits
+        hold_results = 1'b1;
+        baseline = pipe_passes;
+        bank_three_stream(10, 1);
+        while (pipe_passes - baseline < 10) step(1);
+        hold_credits = 1'b1;
+        step(4);
+        fillers = pipe_granted;
+        for (int k = 0; k < fillers; k++) issue(alu(1, 8, 8'h00, 1, whole(100), 21'd0, 21'd0, full(101)));
+        while (pipe_granted > 0 || dispatch_queue.size() > 0) step(1);
+        issue(alu(0, 8, 8'h00, 1, src(2, 0, 0, 8, 1, 4), 21'd0, 21'd0, full(44)));
+        issue(alu(0, 8, 8'h03, 3, src(10, 4, 1, 8, 0, 4), src(11, 8, 0, 1, 0, 4), src(2, 12, 0, 1, 0, 4), full(45)));
+        step(6);
+
+        // Returns are accepted while the readers wait, and the credits come back while bank 3 still holds them
+        hold_results = 1'b0;
+        step(2 + round % 6);
+        first = (round / 12 == 0) ? 2 : 10;
+        write_pair(0, first, {random_register(), random_register()}, 1);
+        if (round % 2 == 0) write_pair(0, 12 - first, {random_register(), random_register()}, 1);
+        step(4);
+        hold_credits = 1'b0;
+        wait_idle();
+      end
+      set_enables(2'b11);
+    endtask
+
+    // A whole-register write right behind a partial write of the same register commits after the merge
+    task review_whole_after_partial();
+      for (int round = 0; round < 4; round++) begin
+        grf_instruction instruction;
+        set_enables(round < 2 ? 2'b11 : 2'b00);
+        write_pair(0, 20, {random_register(), random_register()});
+        wait_idle();
+        if (round % 2 == 1) hold_results = 1'b1;
+        issue(alu(0, 8, 8'h0f, 0, 21'd0, 21'd0, 21'd0, dst(20, 0, 2, 4)));
+        issue(alu(0, 8, 8'h17, 0, 21'd0, 21'd0, 21'd0, full(20)));
+        issue(alu(0, 8, 8'h00, 1, whole(20), 21'd0, 21'd0, full(21)));
+        if (round % 2 == 1) begin
+          step(20);
+          hold_results = 1'b0;
+        end
+        wait_idle();
+        set_enables(2'b10);
+        issue_alone(alu(0, 8, 8'h00, 1, whole(20), 21'd0, 21'd0, full(22)), instruction);
+        expect_true(instruction.collapsed, "r20 not collapsed by tag after a whole write behind a partial one");
+      end
+      set_enables(2'b11);
+    endtask
+
+    // Whole-register writes need one bank cycle each, so writeback commits one a cycle: result credits come back one
+    // a cycle for SIMD8 writes into one bank, and one every two cycles for collapsed SIMD16 writes into banks 4 and 5
+    task write_rate(bit collapsed, int count);
+      longint span;
+      int cycles_each;
+      string kind;
+      kind = collapsed ? "collapsed SIMD16" : "SIMD8";
+      wait_idle();
+      res_credit_first = -1;
+      res_credit_count = 0;
+      cycles_each = collapsed ? 2 : 1;
+      for (int k = 0; k < count; k++)
+        if (collapsed) issue(alu(k % 2, 16, 8'h07 | 8'((k % 8) << 3), 0, 21'd0, 21'd0, 21'd0, full(4 + 8 * (k / 2))));
+        else issue(alu(k % 4, 8, 8'h00, 1, whole(8 * (k % 4)), 21'd0, 21'd0, full(4 + 8 * (k / 4))));
+      wait_idle();
+      span = res_credit_last - res_credit_first + 1;
+      expect_true(res_credit_count == count, $sformatf("%0d result credits for %0d results", res_credit_count, count));
+      expect_true(span <= cycles_each * count + 8,
+                  $sformatf("%0d %s whole-register results took %0d cycles of result credits, over %0d", count, kind,
+                            span, cycles_each * count + 8));
+      $display("review: %0d %s whole-register results, result credits over %0d cycles", count, kind, span);
+    endtask
+
+    task review_write_rate();
+      set_enables(2'b00);
+      write_rate(0, 64);
+      set_enables(2'b01);
+      write_rate(1, 32);
+      set_enables(2'b11);
+    endtask
+
+    // Results withheld while operand credits flow: issue stops once the outstanding-write records run out, no pass
+    // is lost or repeated, and everything completes once the results flow again
+    task review_records_full();
+      int baseline;
+      int expected;
+      int stalled;
+      int still;
+      int next[4] = '{40, 40, 40, 40};
+      set_enables(2'b00);
+      wait_idle();
+      pipe_capacity = 96;
+      hold_results = 1'b1;
+      baseline = pipe_passes;
+      expected = 0;
+      for (int k = 0; k < 48; k++) begin
+        int thread;
+        int lanes;
+        logic [15:0] destination;
+        thread = k % 4;
+        lanes = (k % 5 == 2) ? 32 : 8;
+        if (lanes == 8 && k % 3 == 1) begin
+          destination = dst(next[thread], 16, 1, 4);
+          next[thread] += 2;
+        end else begin
+          destination = full(next[thread]);
+          next[thread] += lanes / 8;
+        end
+        issue(alu(thread, lanes, 8'h01, 2, whole(2 * (k % 7)), scalar(16 + k % 8, 4 * (k % 8), 4), 21'd0,
+                  destination));
+        expected += lanes / 8;
+      end
+      issue(alu(0, 8, 8'h00, 1, whole(40), 21'd0, 21'd0, full(30)));
+      expected++;
+      stalled = 0;
+      still = 0;
+      while (still < 40) begin
+        step(1);
+        if (pipe_passes - baseline == stalled) still++;
+        else still = 0;
+        stalled = pipe_passes - baseline;
+      end
+      $display("review: with results withheld, issue stopped after %0d of %0d passes", stalled, expected);
+      hold_results = 1'b0;
+      wait_idle();
+      expect_true(pipe_passes - baseline == expected,
+                  $sformatf("%0d passes for %0d expected with records exhausted", pipe_passes - baseline, expected));
+      pipe_capacity = 24;
+      set_enables(2'b11);
+    endtask
+
     task test_review();
       start(12, 4'hf);
       set_enables(2'b11);
@@ -1437,6 +1670,11 @@ module grf_eu_tb;
       review_stale_tag_sweep();
       review_result_return_order();
       review_records();
+      review_return_outstanding();
+      review_return_flags();
+      review_whole_after_partial();
+      review_write_rate();
+      review_records_full();
       read_back(4'hf);
     endtask
 

@@ -20,6 +20,7 @@ module grf_exec_pipe
   // test controls
   input  int           operand_credits,   // full count, taken when the link rises
   input  int           latency,
+  input  int           capacity,          // results in execution or waiting
   input  logic         hold_operands,     // stop taking passes into execution
   input  logic         hold_credits,      // keep operand credits back
   input  logic         hold_results,      // keep results back
@@ -30,8 +31,6 @@ module grf_exec_pipe
   output int           results_sent,
   output int           link_faults        // passes or credits seen while the link is low
 );
-
-  localparam int CAPACITY = 24;  // results in execution or waiting
 
   typedef struct packed {
     logic [255:0] data;
@@ -108,7 +107,7 @@ module grf_exec_pipe
       end
 
       // EXECUTE
-      if (!hold_operands && waiting_info.size() > 0 && results.size() < CAPACITY) begin
+      if (!hold_operands && waiting_info.size() > 0 && results.size() < capacity) begin
         logic [767:0] data;
         logic [33:0] info;
         result_t entry;

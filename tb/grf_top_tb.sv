@@ -197,6 +197,9 @@ module grf_top_tb;
   longint passes_seen[EUS];
   longint broadcast_seen[EUS];
   longint payloads_seen[EUS];
+  logic [255:0] last_source0[EUS];  // source 0 of each EU's latest pass
+  longint last_pass_at[EUS];
+  longint last_ret_credit_at[EUS];
 
   // EXECUTION PIPE MODELS
 
@@ -232,8 +235,10 @@ module grf_top_tb;
   bit ret_up = 1'b0;
   bit ret_link_before = 1'b0;
   bit ret_hold = 1'b0;
+  bit directed_returns = 1'b0;  // the test orders returns against readers itself
   bit ret_zero_seen[EUS];
   longint returns_accepted = 0;
+  int returns_to[EUS];  // returns accepted for each EU since the last core reset
 
   int snd_full = 4;
   int snd_initial = 0;
@@ -288,6 +293,7 @@ module grf_top_tb;
       opnd_block_credits[e] = 0;
       ret_credits[e] = 0;
       ret_zero_seen[e] = 1'b0;
+      returns_to[e] = 0;
       next_res_data[e] = '0;
       next_res_info[e] = '0;
       next_disp_data[e] = '0;
@@ -412,6 +418,7 @@ module grf_top_tb;
       end
       opnd_block_credits[e] = 0;
       broadcast_seen[e] = 0;
+      returns_to[e] = 0;
     end
     ret_driven = null;
     snd_block_credits = 0;
@@ -470,7 +477,7 @@ module grf_top_tb;
       if (!next_disp_valid[e]) begin
         next_disp_data[e] = {$urandom, $urandom, $urandom, $urandom};
         if (lanes[e].dispatch.size() > 0 && !dispatch_hold[e] && !(dispatch_gaps && $urandom_range(3) == 0)
-            && !blocked_by_return(e, lanes[e].dispatch[0])) begin
+            && (directed_returns || !blocked_by_return(e, lanes[e].dispatch[0]))) begin
           logic [127:0] insn;
           int reads[$];
           int writes[$];
@@ -526,6 +533,8 @@ module grf_top_tb;
         bus[0] = opnd_data0[e];
         bus[1] = opnd_data1[e];
         bus[2] = opnd_data2[e];
+        last_source0[e] = bus[0];
+        last_pass_at[e] = cycle;
         passes_seen[e]++;
         if (measure) begin
           if (first_operand[e] < 0) first_operand[e] = cycle;
@@ -668,6 +677,7 @@ module grf_top_tb;
     for (int e = 0; e < EUS; e++)
       if (ret_credit[e] === 1'b1) begin
         if (trace) $display("%0d: ret_credit[%0d]", cycle, e);
+        last_ret_credit_at[e] = cycle;
         if (ret_credits[e] >= 2) fail($sformatf("ret_credit[%0d] beyond two", e));
         else ret_credits[e]++;
         if (lanes[e].returns.size() == 0) begin
@@ -685,8 +695,9 @@ module grf_top_tb;
     if (next_ret_valid && link && ret_driven != null) begin
       if (ret_driven.eu < EUS) begin
         if (trace) $display("%0d: return to eu%0d t%0d r%0d", cycle, ret_driven.eu, ret_driven.thread, ret_driven.number);
-        board[ret_driven.eu].push_return(ret_driven.thread, ret_driven.number, ret_driven.data, 1'b0);
+        board[ret_driven.eu].push_return(ret_driven.thread, ret_driven.number, ret_driven.data, directed_returns);
         lanes[ret_driven.eu].push_returns(ret_driven.thread * 128 + ret_driven.number);
+        returns_to[ret_driven.eu]++;
         if (trace) $display("%0d: eu%0d %0d returns outstanding", cycle, ret_driven.eu, lanes[ret_driven.eu].returns.size());
         returns_accepted++;
       end
@@ -718,7 +729,7 @@ module grf_top_tb;
             ret_zero_seen[item.eu] = 1'b1;
             continue;
           end
-          if (pair_busy(item.eu, item.thread, item.number)) continue;
+          if (!directed_returns && pair_busy(item.eu, item.thread, item.number)) continue;
         end
         return_queue.delete(i);
         next_ret_valid = 1'b1;
@@ -800,6 +811,8 @@ module grf_top_tb;
       core_reset_seen = 1'b1;
     end else begin
       if (core_rise_edges == 0) core_release_cycle = cycle;
+      // A pulse of four edges ends before the flush at the fifth, so it flushes here
+      if (core_rise_edges == 0 && core_fall_edges > 0 && core_fall_edges < 5) flush_core();
       core_rise_edges++;
       core_fall_edges = 0;
     end
@@ -889,11 +902,15 @@ module grf_top_tb;
 
   int csr_fall_edges = 0;
   int csr_rise_edges = 100;
+  int csr_edges = 0;
+  int csr_ack_rise_edge = -1;
   logic csr_ack_before = 1'b0;
   logic csr_req_before = 1'b0;
   logic [31:0] csr_rdata_before = '0;
 
   always @(posedge csr_clk) begin
+    csr_edges++;
+    if (csr_ack === 1'b1 && !csr_ack_before) csr_ack_rise_edge = csr_edges;
     if (!csr_rst_n) begin
       csr_fall_edges++;
       csr_rise_edges = 0;
@@ -1524,6 +1541,112 @@ module grf_top_tb;
       end
     wait_idle(3000, "traffic after core reset");
     check_all_counters();
+    ctrl_between_passes();
+    counter_read_across_reset();
+  endtask
+
+  // CTRL changes between the passes of a SIMD32 instruction whose sources can all broadcast, or that has none,
+  // with one operand credit a pass. Only the first pass decides the collapse, so the later passes stay ordinary.
+  task automatic ctrl_between_passes();
+    for (int round = 0; round < 6; round++) begin
+      logic [1:0] ctrl_first;
+      logic [1:0] ctrl_later;
+      int kind;  // 0 replicated sources, 1 sources uniform by tag, 2 no sources
+      kind = round % 3;
+      ctrl_first = round < 3 || kind == 2 ? 2'b00 : kind == 1 ? 2'b01 : 2'b10;
+      ctrl_later = ctrl_first | (kind == 1 || round == 5 ? 2'b10 : 2'b01);
+      write_ctrl(ctrl_first);
+      for (int e = 0; e < EUS; e++) pipe_refill_hold[e] = 1'b1;
+      wait_core(4);
+      for (int e = 0; e < EUS; e++)
+        for (int i = 0; i < opnd_block_credits[e]; i++) lanes[e].push_dispatch(plain_insn(0));
+      wait_core(60);
+      for (int e = 0; e < EUS; e++) begin
+        logic [20:0] sources[3];
+        for (int s = 0; s < 3; s++)
+          if (kind == 1) sources[s] = make_source(8 * (2 * s + 1) + (e + s) % 4, 4 * s, 1, 3, 0, 2);
+          else sources[s] = make_source(8 * s + (e + s) % 4, 4 * s + 1, 0, $urandom_range(3), 0, $urandom_range(2));
+        lanes[e].push_dispatch(make_alu(e % 4, 2, kind == 2 ? 0 : 3, $urandom_range(63), sources[0], sources[1],
+                                        sources[2], make_dest(96 + 4 * e, 0, 1, 2)));
+      end
+      wait_core(20);
+      for (int e = 0; e < EUS; e++) pipe_extra[e] = 1;
+      wait_core(16);
+      write_ctrl(ctrl_later);
+      for (int p = 1; p < 4; p++) begin
+        wait_core(8);
+        for (int e = 0; e < EUS; e++) pipe_extra[e] = 1;
+      end
+      wait_core(20);
+      for (int e = 0; e < EUS; e++) pipe_refill_hold[e] = 1'b0;
+      wait_idle(3000, "CTRL changed between passes");
+    end
+    write_ctrl(3);
+  endtask
+
+  // A COLLAPSED_0 read with a four-edge core reset at each of fourteen moments after the request. The snapshot
+  // has no reset, so the read returns the count from before the reset or the count since it (zero here).
+  task automatic counter_read_across_reset();
+    for (int delay = 0; delay < 14; delay++) begin
+      int count;
+      int request_edge;
+      int release_edge;
+      int waited;
+      logic [31:0] first_read;
+      // Counts run from the last core reset, so the first round starts from the earlier tests' count
+      count = board[0].collapsed_count + 17 + delay;
+      for (int i = 0; i < 17 + delay; i++)
+        lanes[0].push_dispatch(make_alu(i % 4, 0, 0, 8'h07, '0, '0, '0, make_dest(64 + i % 32, 0, 1, 2)));
+      wait_idle(2000, "collapsed instructions on EU0");
+      if (board[0].collapsed_count != count)
+        fail($sformatf("bench counted %0d collapsed instructions on EU0, expected %0d", board[0].collapsed_count,
+                       count));
+      csr_expect(CSR_COLLAPSED, count, "COLLAPSED_0 before a read across a core reset");
+
+      @(negedge csr_clk);
+      csr_write = 1'b0;
+      csr_addr = CSR_COLLAPSED;
+      @(negedge csr_clk);
+      csr_ack_rise_edge = -1;
+      csr_req = 1'b1;
+      request_edge = csr_edges;
+      repeat (delay) @(negedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (4) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_edge = csr_edges;
+      // The monitor takes the acknowledge at a rising edge, and the master lowers its request at the next fall
+      waited = 0;
+      while (csr_ack_rise_edge < 0 && waited < 40) begin
+        @(negedge csr_clk);
+        waited++;
+      end
+      first_read = csr_rdata;
+      if (csr_ack_rise_edge < 0 || csr_ack !== 1'b1) begin
+        fail($sformatf("no csr_ack for a COLLAPSED_0 read with a core reset %0d cycles after the request", delay));
+      end else begin
+        int late;
+        late = csr_ack_rise_edge - (request_edge > release_edge ? request_edge : release_edge);
+        $display("COLLAPSED_0 read, core reset %0d cycles after the request: %0d, csr_ack after %0d and %0d cycles",
+                 delay, first_read, csr_ack_rise_edge - request_edge, csr_ack_rise_edge - release_edge);
+        if (late > 8)
+          fail($sformatf("COLLAPSED_0 read acknowledged %0d csr_clk cycles after its request or the core reset", late));
+        if (first_read !== count && first_read !== '0)
+          fail($sformatf("COLLAPSED_0 read %0d across a core reset, expected %0d from before it or 0 since", first_read,
+                         count));
+      end
+      csr_req = 1'b0;
+      waited = 0;
+      while (csr_ack !== 1'b0 && waited < 8) begin
+        @(posedge csr_clk);
+        waited++;
+      end
+      if (csr_ack !== 1'b0) fail("csr_ack held after csr_req fell, after a read across a core reset");
+      csr_addr = 8'($urandom);
+      wait_links();
+      csr_expect(CSR_COLLAPSED, 0, "COLLAPSED_0 right after a read across a core reset");
+    end
   endtask
 
   // CORE RESET
@@ -1704,6 +1827,7 @@ module grf_top_tb;
     wait_core(30);
     for (int e = 0; e < EUS; e++) pipe_refill_hold[e] = 1'b0;
     wait_idle(3000, "instructions that overwrite their sources");
+    own_source_at_last_pass();
 
     // Operand credits at full: pulses beyond fifteen are dropped
     for (int e = 0; e < EUS; e++) pipe_extra[e] = 5;
@@ -1772,6 +1896,36 @@ module grf_top_tb;
     wait_idle(2000, "sends of collapsed results");
     pipe_latency = 2;
     check_credits_home("credits");
+  endtask
+
+  // SIMD32 instructions whose last pass reads the register that their first pass writes, behind zero to two
+  // single-pass instructions. The credits stop after one to three passes, so results of the first passes reach
+  // the EU before the last pass issues, and they must wait for it.
+  task automatic own_source_at_last_pass();
+    for (int round = 0; round < 9; round++) begin
+      int early;
+      early = 1 + round % 3;
+      for (int e = 0; e < EUS; e++) begin
+        pipe_refill_hold[e] = 1'b1;
+        for (int i = 0; i < opnd_block_credits[e]; i++) lanes[e].push_dispatch(plain_insn(0));
+      end
+      wait_core(60);
+      for (int e = 0; e < EUS; e++) begin
+        for (int i = 0; i < round / 3; i++) lanes[e].push_dispatch(plain_insn(1));
+        lanes[e].push_dispatch(make_alu(0, 2, 2, $urandom_range(63), make_source(8 * round % 32, 0, 4, 3, 1, 2),
+                                        make_source(36 + e, 0, 4, 3, 1, 2), '0,
+                                        make_dest(8 * round % 32 + 3, 0, 1, 2)));
+        pipe_extra[e] = round / 3 + early;
+      end
+      wait_core(40);
+      for (int e = 0; e < EUS; e++) pipe_extra[e] = 4 - early;
+      wait_core(20);
+      for (int e = 0; e < EUS; e++) begin
+        pipe_refill[e] -= round / 3 + 4;
+        pipe_refill_hold[e] = 1'b0;
+      end
+      wait_idle(3000, "last passes that read the first pass's destination");
+    end
   endtask
 
   // SEND PAYLOADS
@@ -1956,7 +2110,248 @@ module grf_top_tb;
       lanes[e].push_dispatch(make_send(3, 20, $urandom));
     end
     wait_idle(2000, "reads of overlapping returns");
+    returns_behind_writes();
+    returns_behind_head();
+    return_crossover();
     check_credits_home("returns");
+  endtask
+
+  // Every EU has issued the given number of passes since the counts were taken
+  task automatic wait_passes(input longint passes_before[EUS], input int count, input string what);
+    int waited;
+    waited = 0;
+    for (int e = 0; e < EUS; e++)
+      while (passes_seen[e] - passes_before[e] < count && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    for (int e = 0; e < EUS; e++)
+      if (passes_seen[e] - passes_before[e] < count)
+        fail($sformatf("%s: eu%0d issued %0d of %0d passes", what, e, passes_seen[e] - passes_before[e], count));
+  endtask
+
+  task automatic wait_returns_sent(input string what);
+    int waited;
+    waited = 0;
+    while (return_queue.size() != 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (return_queue.size() != 0) fail($sformatf("%s: %0d returns never sent", what, return_queue.size()));
+  endtask
+
+  // Two returns wait in order: the head into r2 and r3 for bank 3, which partial writes hold, and the next into
+  // r13 and r14, whose banks are free, behind it. A read of r13 dispatched after both must wait for the second
+  // return's write, also in the cycle in which the head is written. Each return entry takes the head in turn.
+  task automatic returns_behind_head();
+    longint passes_before[EUS];
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 2, {random_register(), random_register()});
+        queue_return(e, 0, 13, {random_register(), random_register()});
+      end
+      wait_idle(2000, "pairs for returns behind the head");
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 60, {random_register(), random_register()});
+        queue_return(e, 0, 62, {random_register(), random_register()});
+        if (round % 2 != returns_to[e] % 2) queue_return(e, 0, 64, {random_register(), random_register()});
+      end
+      wait_idle(2000, "returns to other pairs");
+
+      for (int e = 0; e < EUS; e++) begin
+        pipe_result_hold[e] = 1'b1;
+        passes_before[e] = passes_seen[e];
+        for (int k = 0; k < 16; k++)
+          lanes[e].push_dispatch(make_alu(1 + k % 3, 0, 0, 8'h07 | 8'((k % 8) << 3), '0, '0, '0,
+                                          make_dest(19 + 8 * (k / 3), 2, 1, 1)));
+      end
+      wait_passes(passes_before, 16, "partial writes ahead of returns behind the head");
+
+      directed_returns = 1'b1;
+      for (int e = 0; e < EUS; e++) pipe_result_hold[e] = 1'b0;
+      wait_core(2);
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 2, {random_register(), random_register()});
+        queue_return(e, 0, 13, {random_register(), random_register()});
+      end
+      wait_returns_sent("returns behind the head");
+      wait_core(6);
+      for (int e = 0; e < EUS; e++) begin
+        lanes[e].push_dispatch(make_alu(0, 0, 1, 0, make_source(13, 0, 4, 3, 1, 2), '0, '0, make_dest(45, 0, 1, 2)));
+        lanes[e].push_dispatch(make_alu(0, 0, 1, 0, make_source(2, 0, 4, 3, 1, 2), '0, '0, make_dest(44, 0, 1, 2)));
+      end
+      wait_idle(3000, "returns behind the head");
+      directed_returns = 1'b0;
+    end
+  endtask
+
+  // A read of r2 dispatched at each offset from a return into r2, once with the return in each return entry.
+  // Partial writes hold bank 3, so the return waits in its entry. Whether the read sees the return, and when a
+  // read that waits for it issues, depend only on when the return and the read reach the EU. So the first offset
+  // at which the read sees the return, and the read's timing against ret_credit, must be the same for both
+  // entries. The reference model is told to ignore r2 and r3, and the bench judges the reads itself.
+  task automatic return_crossover();
+    longint passes_before[EUS];
+    localparam int FIRST = -4;
+    localparam int OFFSETS = 15;
+    int outcome[EUS][2][OFFSETS];  // 0 old data, 1 new data, 2 neither
+    longint after_credit[EUS][2][OFFSETS];
+    for (int round = 0; round < 2 * OFFSETS; round++) begin
+      int offset;
+      int entry;
+      int accepted_before;
+      bit forgotten[EUS];
+      logic [511:0] previous[EUS];
+      logic [511:0] returned[EUS];
+      offset = FIRST + round / 2;
+      entry = round % 2;
+      // Two returns to other pairs leave both entries naming other registers, and a third one moves the entry
+      for (int e = 0; e < EUS; e++) begin
+        previous[e] = {random_register(), random_register()};
+        returned[e] = {random_register(), random_register()};
+        queue_return(e, 0, 2, previous[e]);
+      end
+      wait_idle(2000, "pairs before a return crossover");
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 60, {random_register(), random_register()});
+        queue_return(e, 0, 62, {random_register(), random_register()});
+        if (entry != returns_to[e] % 2) queue_return(e, 0, 64, {random_register(), random_register()});
+      end
+      wait_idle(2000, "returns to other pairs before a return crossover");
+      for (int e = 0; e < EUS; e++) begin
+        pipe_result_hold[e] = 1'b1;
+        passes_before[e] = passes_seen[e];
+        for (int k = 0; k < 16; k++)
+          lanes[e].push_dispatch(make_alu(1 + k % 3, 0, 0, 8'h07 | 8'((k % 8) << 3), '0, '0, '0,
+                                          make_dest(19 + 8 * (k / 3), 2, 1, 1)));
+      end
+      wait_passes(passes_before, 16, "partial writes ahead of a return crossover");
+      for (int e = 0; e < EUS; e++) pipe_result_hold[e] = 1'b0;
+
+      // The return for EU e leaves at tick 4 + e, and its read at tick 4 + e + offset
+      directed_returns = 1'b1;
+      accepted_before = returns_accepted;
+      for (int e = 0; e < EUS; e++) forgotten[e] = 1'b0;
+      for (int tick = 0; tick < 40; tick++) begin
+        @(negedge core_clk);
+        if (tick == 4)
+          for (int e = 0; e < EUS; e++) queue_return(e, 0, 2, returned[e]);
+        for (int e = 0; e < EUS; e++) begin
+          if (tick == 4 + e + offset)
+            lanes[e].push_dispatch(make_alu(0, 0, 1, 0, make_source(2, 0, 4, 3, 1, 2), '0, '0, make_dest(44, 0, 1, 2)));
+          if (!forgotten[e] && returns_accepted - accepted_before > e) begin
+            for (int r = 2; r < 4; r++)
+              for (int b = 0; b < 32; b++) board[e].file.known[0][r][b] = 1'b0;
+            forgotten[e] = 1'b1;
+          end
+        end
+      end
+      wait_idle(2000, "return crossover");
+      directed_returns = 1'b0;
+      for (int e = 0; e < EUS; e++) begin
+        outcome[e][entry][round / 2] = last_source0[e] === previous[e][255:0] ? 0
+                                       : last_source0[e] === returned[e][255:0] ? 1 : 2;
+        after_credit[e][entry][round / 2] = last_pass_at[e] - last_ret_credit_at[e];
+      end
+    end
+
+    for (int e = 0; e < EUS; e++) begin
+      int first_new[2];
+      for (int entry = 0; entry < 2; entry++) begin
+        first_new[entry] = OFFSETS;
+        for (int k = 0; k < OFFSETS; k++) begin
+          if (outcome[e][entry][k] == 2)
+            fail($sformatf("eu%0d read r2 at offset %0d from a return: neither the old nor the returned data", e,
+                           FIRST + k));
+          if (outcome[e][entry][k] == 1 && first_new[entry] == OFFSETS) first_new[entry] = k;
+          if (outcome[e][entry][k] == 0 && first_new[entry] < OFFSETS)
+            fail($sformatf("eu%0d read old r2 at offset %0d from a return, after new data at offset %0d", e,
+                           FIRST + k, FIRST + first_new[entry]));
+        end
+      end
+      $display("eu%0d: reads see a return from offset %0d and %0d", e, FIRST + first_new[0], FIRST + first_new[1]);
+      if (first_new[0] != first_new[1])
+        fail($sformatf("eu%0d: reads see a return from offset %0d with one return entry and %0d with the other", e,
+                       FIRST + first_new[0], FIRST + first_new[1]));
+      for (int k = 0; k < OFFSETS; k++)
+        if (outcome[e][0][k] == 1 && outcome[e][1][k] == 1 && after_credit[e][0][k] != after_credit[e][1][k])
+          fail($sformatf("eu%0d: a read at offset %0d from a return passes %0d and %0d cycles after ret_credit",
+                         e, FIRST + k, after_credit[e][0][k], after_credit[e][1][k]));
+    end
+  endtask
+
+  // Returns held in each EU behind read-modify-writes to the bank of their second register, while readers of the
+  // returned registers wait for operand credits at issue and in decode. The returns are accepted well before the
+  // credits come, so the readers must wait for the returns' writes and see the new data.
+  task automatic returns_behind_writes();
+    longint passes_before[EUS];
+    for (int round = 0; round < 3; round++) begin
+      bit uniform;
+      int first;
+      uniform = round == 1;
+      first = round == 2 ? 10 : 2;
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 2, uniform ? {uniform_register(), uniform_register()}
+                                      : {random_register(), random_register()});
+        queue_return(e, 0, 10, uniform ? {uniform_register(), uniform_register()}
+                                       : {random_register(), random_register()});
+      end
+      wait_idle(2000, "pairs for returns behind writes");
+
+      // Both return entries last held other pairs, so a stale entry cannot stand in for a new return
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, 60, {random_register(), random_register()});
+        queue_return(e, 0, 62, {random_register(), random_register()});
+        if (round == 2) queue_return(e, 0, 64, {random_register(), random_register()});
+      end
+      wait_idle(2000, "returns to other pairs");
+
+      // Twenty partial writes into bank 3 on exactly twenty operand credits, their results held in the pipes
+      for (int e = 0; e < EUS; e++) begin
+        pipe_refill_hold[e] = 1'b1;
+        pipe_result_hold[e] = 1'b1;
+        passes_before[e] = passes_seen[e];
+        for (int k = 0; k < 20; k++)
+          lanes[e].push_dispatch(make_alu(1 + k % 3, 0, 0, 8'h07 | 8'((k % 8) << 3), '0, '0, '0,
+                                          make_dest(19 + 8 * (k / 3), 2, 1, 1)));
+      end
+      wait_core(30);
+      for (int e = 0; e < EUS; e++) pipe_extra[e] = 20 - pipe_full[e];
+      wait_passes(passes_before, 20, "partial writes ahead of returns behind writes");
+      wait_core(4);
+      for (int e = 0; e < EUS; e++) begin
+        if (opnd_block_credits[e] != 0) fail($sformatf("eu%0d kept %0d operand credits", e, opnd_block_credits[e]));
+        // Tagged regions when the pairs are uniform, whole registers otherwise
+        lanes[e].push_dispatch(make_alu(0, 0, 1, 0, uniform ? make_source(2, 0, 0, 3, 1, 2)
+                                                            : make_source(2, 0, 4, 3, 1, 2),
+                                        '0, '0, make_dest(44, 0, 1, 2)));
+        lanes[e].push_dispatch(make_alu(0, 0, 2, 1, uniform ? make_source(10, 4, 1, 3, 0, 2)
+                                                            : make_source(10, 0, 4, 3, 1, 2),
+                                        make_source(11, 8, 0, 0, 0, 2), '0, make_dest(45, 0, 1, 2)));
+      end
+      wait_core(16);
+
+      // Stream, returns, then two credits while the stream still holds bank 3
+      directed_returns = 1'b1;
+      for (int e = 0; e < EUS; e++) pipe_result_hold[e] = 1'b0;
+      wait_core(2);
+      for (int e = 0; e < EUS; e++) begin
+        queue_return(e, 0, first, {random_register(), random_register()});
+        queue_return(e, 0, 12 - first, {random_register(), random_register()});
+      end
+      wait_returns_sent("returns behind writes");
+      wait_core(4);
+      for (int e = 0; e < EUS; e++) pipe_extra[e] = 2;
+      wait_core(30);
+
+      // The extra credits stand for passes the pipes will not credit again
+      for (int e = 0; e < EUS; e++) begin
+        pipe_refill[e] -= 22 - pipe_full[e];
+        pipe_refill_hold[e] = 1'b0;
+      end
+      wait_idle(3000, "returns behind writes to their second bank");
+      directed_returns = 1'b0;
+    end
   endtask
 
   // RANDOM TRAFFIC
