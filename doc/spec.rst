@@ -545,6 +545,11 @@ What the models found, now in the rules above:
   the cycle in which its reader moves to issue, and when a return into the
   register is accepted while the reader waits.
 
+Each of these findings is also a directed case of a bench: the counter read
+across a core reset at the acknowledge (top, ``test=csr``), the whole-register
+write behind a partial one, the return credit after its write and the tagged
+flag cleared at move-up and at a return (partition, ``test=review``).
+
 The models leave out: more than two EUs and one relay stage each way, returns
 to EUs 6 and 7, dispatch credits, the fabric and the ``CTRL`` synchronizers
 (messages); more than one thread and four registers, more than two sources
