@@ -56,6 +56,16 @@ partitions.
      - 6
      - 12,224
 
+   * - top first route
+     - ``grf_top``
+     - final (GDS)
+     - -127.4
+     - -75,695
+     - +0.4 (FF)
+     - 0
+     - 43
+     - 115,666 with fill
+
 A clean clone of commit ``6ac3edb`` ran the CI steps in 33 minutes with all
 eleven passing (lock; function checks with mutants at both levels; the
 partition's flow through its final stage and the top's through placement;
@@ -67,3 +77,4 @@ Records:
 - First synthesis and the number of gather units
 - First placement of both levels
 - Partition clock tree, routing and the first whole sign-off run
+- Top: first clock tree and route
