@@ -1,5 +1,5 @@
 # EQUIVALENCE
-# make grf_eu-eqcheck proves the last layout netlist of a level equal to its RTL. STAGE=4_cts on the command
+# make grf_eu-equivalence proves the last layout netlist of a level equal to its RTL. STAGE=4_cts on the command
 # line names another stage, EQCHECK_NETLIST=FILE another netlist.
 EQCHECK = build/eqcheck
 EQCHECK_STAGES = 3_place 4_cts 5_route 6_final
@@ -50,11 +50,11 @@ endef
 export eqcheck_drop_ports
 
 $(foreach level,grf_eu grf_top,\
-	$(eval $(level)-eqcheck: build/$(level)/$(call eqcheck_stage,$(level)).odb tools/eqcheck_job.yaml))
+	$(eval $(level)-equivalence: build/$(level)/$(call eqcheck_stage,$(level)).odb tools/eqcheck_job.yaml))
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
-%-eqcheck:
+%-equivalence:
 	rm -rf $(EQCHECK)/$*
 	mkdir -p $(EQCHECK)/$*/inputs
 
