@@ -38,8 +38,8 @@ flow_checks() {
   step grf_top.early signoff run signoff/grf_top.toml --early build/grf_top/3_place.def -j "$jobs" \
     --out "$out/grf_top.early"
   step grf_top.floorplan_check make grf_top-check STAGE=3_place
-  step grf_eu.equivalence make grf_eu-eqcheck
-  step grf_top.equivalence make grf_top-eqcheck
+  step grf_eu.equivalence make grf_eu-equivalence
+  step grf_top.equivalence make grf_top-equivalence
 }
 
 step lock signoff lock
