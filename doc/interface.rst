@@ -494,7 +494,11 @@ Where requests meet
      - Outcome
    * - A read and a write of one register
      - An ALU pass reads every result of older instructions and every return
-       accepted before its issue decision. It never reads results of its own
+       accepted before its issue decision. A return counts as accepted when it
+       moves from the partition's port register into the return buffer, one
+       cycle after it is sampled at the pins, so a return at the pins in the
+       cycle after a reader's dispatch is not seen by that reader. It never
+       reads results of its own
        instruction: those are held until its last pass has issued. A return
        accepted after a pass's issue decision is not seen by that pass; the
        order between a return and a read of the same register is otherwise
