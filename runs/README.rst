@@ -59,8 +59,8 @@ partitions.
    * - top first route
      - ``grf_top``
      - final (GDS)
-     - -127.4
-     - -75,695
+     - -113.1
+     - -64,950
      - +0.4 (FF)
      - 0
      - 43
