@@ -171,25 +171,18 @@ module grf_top
   logic [2*REG_BITS-1:0] return_data;
   logic [EUS-1:0] return_credit;
   logic [EUS-1:0] eu_ret_valid;
-  logic [1:0] west_ret_thread;
-  logic [6:0] west_ret_reg;
-  logic [2*REG_BITS-1:0] west_ret_data;
-  logic [1:0] east_ret_thread;
-  logic [6:0] east_ret_reg;
-  logic [2*REG_BITS-1:0] east_ret_data;
+  logic [EUS-1:0][1:0] eu_ret_thread;
+  logic [EUS-1:0][6:0] eu_ret_reg;
+  logic [EUS-1:0][2*REG_BITS-1:0] eu_ret_data;
   logic [EUS-1:0] eu_ret_credit;
 
   // SEND
   logic [EUS-1:0] send_request;                    // relays to collector
   logic [EUS-1:0] send_grant;
-  logic west_send_valid;
-  logic [2:0] west_send_eu;
-  logic [31:0] west_send_desc;
-  logic [2*REG_BITS-1:0] west_send_data;
-  logic east_send_valid;
-  logic [2:0] east_send_eu;
-  logic [31:0] east_send_desc;
-  logic [2*REG_BITS-1:0] east_send_data;
+  logic [EUS-1:0] chain_valid;                     // relay N's merge output
+  logic [EUS-1:0][2:0] chain_eu;
+  logic [EUS-1:0][31:0] chain_desc;
+  logic [EUS-1:0][2*REG_BITS-1:0] chain_data;
   logic [EUS-1:0] eu_snd_req;
   logic [EUS-1:0] eu_snd_gnt;
   logic [EUS-1:0] eu_snd_valid;
@@ -441,36 +434,102 @@ module grf_top
     .credit_in  (return_credit)
   );
 
-  grf_top_return_relay u_return_west (
+  // Each EU has its own relay register part way along the spine, so that neither wire segment of the
+  // 512-bit bus outgrows a cycle.
+  grf_top_return_relay u_return_relay0 (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .in_valid   (return_valid[2:0]),
+    .in_valid   (return_valid[0]),
     .in_thread  (return_thread),
     .in_reg     (return_reg),
     .in_data    (return_data),
-    .credit_out (return_credit[2:0]),
-    .eu_valid   (eu_ret_valid[2:0]),
-    .eu_thread  (west_ret_thread),
-    .eu_reg     (west_ret_reg),
-    .eu_data    (west_ret_data),
-    .eu_credit  (eu_ret_credit[2:0])
+    .credit_out (return_credit[0]),
+    .eu_valid   (eu_ret_valid[0]),
+    .eu_thread  (eu_ret_thread[0]),
+    .eu_reg     (eu_ret_reg[0]),
+    .eu_data    (eu_ret_data[0]),
+    .eu_credit  (eu_ret_credit[0])
   );
 
-  grf_top_return_relay u_return_east (
+  grf_top_return_relay u_return_relay1 (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .in_valid   (return_valid[5:3]),
+    .in_valid   (return_valid[1]),
     .in_thread  (return_thread),
     .in_reg     (return_reg),
     .in_data    (return_data),
-    .credit_out (return_credit[5:3]),
-    .eu_valid   (eu_ret_valid[5:3]),
-    .eu_thread  (east_ret_thread),
-    .eu_reg     (east_ret_reg),
-    .eu_data    (east_ret_data),
-    .eu_credit  (eu_ret_credit[5:3])
+    .credit_out (return_credit[1]),
+    .eu_valid   (eu_ret_valid[1]),
+    .eu_thread  (eu_ret_thread[1]),
+    .eu_reg     (eu_ret_reg[1]),
+    .eu_data    (eu_ret_data[1]),
+    .eu_credit  (eu_ret_credit[1])
+  );
+
+  grf_top_return_relay u_return_relay2 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (return_valid[2]),
+    .in_thread  (return_thread),
+    .in_reg     (return_reg),
+    .in_data    (return_data),
+    .credit_out (return_credit[2]),
+    .eu_valid   (eu_ret_valid[2]),
+    .eu_thread  (eu_ret_thread[2]),
+    .eu_reg     (eu_ret_reg[2]),
+    .eu_data    (eu_ret_data[2]),
+    .eu_credit  (eu_ret_credit[2])
+  );
+
+  grf_top_return_relay u_return_relay3 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (return_valid[3]),
+    .in_thread  (return_thread),
+    .in_reg     (return_reg),
+    .in_data    (return_data),
+    .credit_out (return_credit[3]),
+    .eu_valid   (eu_ret_valid[3]),
+    .eu_thread  (eu_ret_thread[3]),
+    .eu_reg     (eu_ret_reg[3]),
+    .eu_data    (eu_ret_data[3]),
+    .eu_credit  (eu_ret_credit[3])
+  );
+
+  grf_top_return_relay u_return_relay4 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (return_valid[4]),
+    .in_thread  (return_thread),
+    .in_reg     (return_reg),
+    .in_data    (return_data),
+    .credit_out (return_credit[4]),
+    .eu_valid   (eu_ret_valid[4]),
+    .eu_thread  (eu_ret_thread[4]),
+    .eu_reg     (eu_ret_reg[4]),
+    .eu_data    (eu_ret_data[4]),
+    .eu_credit  (eu_ret_credit[4])
+  );
+
+  grf_top_return_relay u_return_relay5 (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (return_valid[5]),
+    .in_thread  (return_thread),
+    .in_reg     (return_reg),
+    .in_data    (return_data),
+    .credit_out (return_credit[5]),
+    .eu_valid   (eu_ret_valid[5]),
+    .eu_thread  (eu_ret_thread[5]),
+    .eu_reg     (eu_ret_reg[5]),
+    .eu_data    (eu_ret_data[5]),
+    .eu_credit  (eu_ret_credit[5])
   );
 
   // SEND PAYLOAD
@@ -491,52 +550,154 @@ module grf_top
     .snd_data   (snd_data),
     .request    (send_request),
     .grant      (send_grant),
-    .west_valid (west_send_valid),
-    .west_eu    (west_send_eu),
-    .west_desc  (west_send_desc),
-    .west_data  (west_send_data),
-    .east_valid (east_send_valid),
-    .east_eu    (east_send_eu),
-    .east_desc  (east_send_desc),
-    .east_data  (east_send_data)
+    .west_valid (chain_valid[2]),
+    .west_eu    (chain_eu[2]),
+    .west_desc  (chain_desc[2]),
+    .west_data  (chain_data[2]),
+    .east_valid (chain_valid[3]),
+    .east_eu    (chain_eu[3]),
+    .east_desc  (chain_desc[3]),
+    .east_data  (chain_data[3])
+  );
+
+  // Each side's merge chain starts at its outer EU (EU0 in the west, EU5 in the east) and ends at the
+  // collector.
+  grf_top_send_relay #(
+    .EU (0)
+  ) u_send_relay0 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[0]),
+    .grant       (send_grant[0]),
+    .chain_valid (1'b0),
+    .chain_eu    ('0),
+    .chain_desc  ('0),
+    .chain_data  ('0),
+    .out_valid   (chain_valid[0]),
+    .out_eu      (chain_eu[0]),
+    .out_desc    (chain_desc[0]),
+    .out_data    (chain_data[0]),
+    .eu_request  (eu_snd_req[0]),
+    .eu_grant    (eu_snd_gnt[0]),
+    .eu_valid    (eu_snd_valid[0]),
+    .eu_desc     (eu_snd_desc[0]),
+    .eu_data     (eu_snd_data[0])
   );
 
   grf_top_send_relay #(
-    .FIRST_EU (0)
-  ) u_send_west (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .request    (send_request[2:0]),
-    .grant      (send_grant[2:0]),
-    .out_valid  (west_send_valid),
-    .out_eu     (west_send_eu),
-    .out_desc   (west_send_desc),
-    .out_data   (west_send_data),
-    .eu_request (eu_snd_req[2:0]),
-    .eu_grant   (eu_snd_gnt[2:0]),
-    .eu_valid   (eu_snd_valid[2:0]),
-    .eu_desc    (eu_snd_desc[2:0]),
-    .eu_data    (eu_snd_data[2:0])
+    .EU (1)
+  ) u_send_relay1 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[1]),
+    .grant       (send_grant[1]),
+    .chain_valid (chain_valid[0]),
+    .chain_eu    (chain_eu[0]),
+    .chain_desc  (chain_desc[0]),
+    .chain_data  (chain_data[0]),
+    .out_valid   (chain_valid[1]),
+    .out_eu      (chain_eu[1]),
+    .out_desc    (chain_desc[1]),
+    .out_data    (chain_data[1]),
+    .eu_request  (eu_snd_req[1]),
+    .eu_grant    (eu_snd_gnt[1]),
+    .eu_valid    (eu_snd_valid[1]),
+    .eu_desc     (eu_snd_desc[1]),
+    .eu_data     (eu_snd_data[1])
   );
 
   grf_top_send_relay #(
-    .FIRST_EU (3)
-  ) u_send_east (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .request    (send_request[5:3]),
-    .grant      (send_grant[5:3]),
-    .out_valid  (east_send_valid),
-    .out_eu     (east_send_eu),
-    .out_desc   (east_send_desc),
-    .out_data   (east_send_data),
-    .eu_request (eu_snd_req[5:3]),
-    .eu_grant   (eu_snd_gnt[5:3]),
-    .eu_valid   (eu_snd_valid[5:3]),
-    .eu_desc    (eu_snd_desc[5:3]),
-    .eu_data    (eu_snd_data[5:3])
+    .EU (2)
+  ) u_send_relay2 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[2]),
+    .grant       (send_grant[2]),
+    .chain_valid (chain_valid[1]),
+    .chain_eu    (chain_eu[1]),
+    .chain_desc  (chain_desc[1]),
+    .chain_data  (chain_data[1]),
+    .out_valid   (chain_valid[2]),
+    .out_eu      (chain_eu[2]),
+    .out_desc    (chain_desc[2]),
+    .out_data    (chain_data[2]),
+    .eu_request  (eu_snd_req[2]),
+    .eu_grant    (eu_snd_gnt[2]),
+    .eu_valid    (eu_snd_valid[2]),
+    .eu_desc     (eu_snd_desc[2]),
+    .eu_data     (eu_snd_data[2])
+  );
+
+  grf_top_send_relay #(
+    .EU (5)
+  ) u_send_relay5 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[5]),
+    .grant       (send_grant[5]),
+    .chain_valid (1'b0),
+    .chain_eu    ('0),
+    .chain_desc  ('0),
+    .chain_data  ('0),
+    .out_valid   (chain_valid[5]),
+    .out_eu      (chain_eu[5]),
+    .out_desc    (chain_desc[5]),
+    .out_data    (chain_data[5]),
+    .eu_request  (eu_snd_req[5]),
+    .eu_grant    (eu_snd_gnt[5]),
+    .eu_valid    (eu_snd_valid[5]),
+    .eu_desc     (eu_snd_desc[5]),
+    .eu_data     (eu_snd_data[5])
+  );
+
+  grf_top_send_relay #(
+    .EU (4)
+  ) u_send_relay4 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[4]),
+    .grant       (send_grant[4]),
+    .chain_valid (chain_valid[5]),
+    .chain_eu    (chain_eu[5]),
+    .chain_desc  (chain_desc[5]),
+    .chain_data  (chain_data[5]),
+    .out_valid   (chain_valid[4]),
+    .out_eu      (chain_eu[4]),
+    .out_desc    (chain_desc[4]),
+    .out_data    (chain_data[4]),
+    .eu_request  (eu_snd_req[4]),
+    .eu_grant    (eu_snd_gnt[4]),
+    .eu_valid    (eu_snd_valid[4]),
+    .eu_desc     (eu_snd_desc[4]),
+    .eu_data     (eu_snd_data[4])
+  );
+
+  grf_top_send_relay #(
+    .EU (3)
+  ) u_send_relay3 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .request     (send_request[3]),
+    .grant       (send_grant[3]),
+    .chain_valid (chain_valid[4]),
+    .chain_eu    (chain_eu[4]),
+    .chain_desc  (chain_desc[4]),
+    .chain_data  (chain_data[4]),
+    .out_valid   (chain_valid[3]),
+    .out_eu      (chain_eu[3]),
+    .out_desc    (chain_desc[3]),
+    .out_data    (chain_data[3]),
+    .eu_request  (eu_snd_req[3]),
+    .eu_grant    (eu_snd_gnt[3]),
+    .eu_valid    (eu_snd_valid[3]),
+    .eu_desc     (eu_snd_desc[3]),
+    .eu_data     (eu_snd_data[3])
   );
 
   // FABRIC
@@ -624,9 +785,9 @@ module grf_top
     .res_credit  (eu0_res_credit),
     .res_link    (eu0_res_link),
     .ret_valid   (eu_ret_valid[0]),
-    .ret_thread  (west_ret_thread),
-    .ret_reg     (west_ret_reg),
-    .ret_data    (west_ret_data),
+    .ret_thread  (eu_ret_thread[0]),
+    .ret_reg     (eu_ret_reg[0]),
+    .ret_data    (eu_ret_data[0]),
     .ret_credit  (eu_ret_credit[0]),
     .snd_req     (eu_snd_req[0]),
     .snd_gnt     (eu_snd_gnt[0]),
@@ -658,9 +819,9 @@ module grf_top
     .res_credit  (eu1_res_credit),
     .res_link    (eu1_res_link),
     .ret_valid   (eu_ret_valid[1]),
-    .ret_thread  (west_ret_thread),
-    .ret_reg     (west_ret_reg),
-    .ret_data    (west_ret_data),
+    .ret_thread  (eu_ret_thread[1]),
+    .ret_reg     (eu_ret_reg[1]),
+    .ret_data    (eu_ret_data[1]),
     .ret_credit  (eu_ret_credit[1]),
     .snd_req     (eu_snd_req[1]),
     .snd_gnt     (eu_snd_gnt[1]),
@@ -692,9 +853,9 @@ module grf_top
     .res_credit  (eu2_res_credit),
     .res_link    (eu2_res_link),
     .ret_valid   (eu_ret_valid[2]),
-    .ret_thread  (west_ret_thread),
-    .ret_reg     (west_ret_reg),
-    .ret_data    (west_ret_data),
+    .ret_thread  (eu_ret_thread[2]),
+    .ret_reg     (eu_ret_reg[2]),
+    .ret_data    (eu_ret_data[2]),
     .ret_credit  (eu_ret_credit[2]),
     .snd_req     (eu_snd_req[2]),
     .snd_gnt     (eu_snd_gnt[2]),
@@ -726,9 +887,9 @@ module grf_top
     .res_credit  (eu3_res_credit),
     .res_link    (eu3_res_link),
     .ret_valid   (eu_ret_valid[3]),
-    .ret_thread  (east_ret_thread),
-    .ret_reg     (east_ret_reg),
-    .ret_data    (east_ret_data),
+    .ret_thread  (eu_ret_thread[3]),
+    .ret_reg     (eu_ret_reg[3]),
+    .ret_data    (eu_ret_data[3]),
     .ret_credit  (eu_ret_credit[3]),
     .snd_req     (eu_snd_req[3]),
     .snd_gnt     (eu_snd_gnt[3]),
@@ -760,9 +921,9 @@ module grf_top
     .res_credit  (eu4_res_credit),
     .res_link    (eu4_res_link),
     .ret_valid   (eu_ret_valid[4]),
-    .ret_thread  (east_ret_thread),
-    .ret_reg     (east_ret_reg),
-    .ret_data    (east_ret_data),
+    .ret_thread  (eu_ret_thread[4]),
+    .ret_reg     (eu_ret_reg[4]),
+    .ret_data    (eu_ret_data[4]),
     .ret_credit  (eu_ret_credit[4]),
     .snd_req     (eu_snd_req[4]),
     .snd_gnt     (eu_snd_gnt[4]),
@@ -794,9 +955,9 @@ module grf_top
     .res_credit  (eu5_res_credit),
     .res_link    (eu5_res_link),
     .ret_valid   (eu_ret_valid[5]),
-    .ret_thread  (east_ret_thread),
-    .ret_reg     (east_ret_reg),
-    .ret_data    (east_ret_data),
+    .ret_thread  (eu_ret_thread[5]),
+    .ret_reg     (eu_ret_reg[5]),
+    .ret_data    (eu_ret_data[5]),
     .ret_credit  (eu_ret_credit[5]),
     .snd_req     (eu_snd_req[5]),
     .snd_gnt     (eu_snd_gnt[5]),

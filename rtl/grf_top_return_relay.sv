@@ -1,4 +1,4 @@
-// Message return relay for the three EUs on one side of the centre.
+// Message return relay register for one EU, placed part way between the centre and the partition.
 module grf_top_return_relay
   import grf_pkg::*;
 (
@@ -7,22 +7,22 @@ module grf_top_return_relay
   input  logic                  scan_en,
 
   // from the centre
-  input  logic [2:0]            in_valid,
+  input  logic                  in_valid,
   input  logic [1:0]            in_thread,
   input  logic [6:0]            in_reg,
   input  logic [2*REG_BITS-1:0] in_data,
-  output logic [2:0]            credit_out,
+  output logic                  credit_out,
 
-  // to the EUs
-  output logic [2:0]            eu_valid,
+  // to the EU
+  output logic                  eu_valid,
   output logic [1:0]            eu_thread,
   output logic [6:0]            eu_reg,
   output logic [2*REG_BITS-1:0] eu_data,
-  input  logic [2:0]            eu_credit
+  input  logic                  eu_credit
 );
 
-  logic [2:0] valid_q;
-  logic [2:0] credit_q;
+  logic valid_q;
+  logic credit_q;
   logic [1:0] thread_q;
   logic [6:0] reg_q;
   logic [2*REG_BITS-1:0] data_q;
@@ -30,8 +30,8 @@ module grf_top_return_relay
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= '0;
-      credit_q <= '0;
+      valid_q <= 1'b0;
+      credit_q <= 1'b0;
     end else begin
       valid_q <= in_valid;
       credit_q <= eu_credit;
@@ -40,7 +40,7 @@ module grf_top_return_relay
 
   grf_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (|in_valid),
+    .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
