@@ -63,7 +63,7 @@ proc macro_box {inst} {
 set halos {}
 if {$level eq "grf_eu"} {
     # Banks 0 to 3 down the west column, mirrored, and 4 to 7 up the east column, each pair of a window
-    # touching: b and b+1 stacked, 3 and 4 across the bottom, 7 and 0 across the top.
+    # next to each other: b and b+1 stacked 0.432 um apart, 3 and 4 across the bottom, 7 and 0 across the top.
     set banks {}
     foreach inst $macros {
         if {[regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
@@ -86,8 +86,8 @@ if {$level eq "grf_eu"} {
             }
             set above [expr {$west ? ($bank - 1) : ($bank + 1)}]
             if {$above >= 0 && $above <= 7 && ($above < 4) == $west} {
-                if {![near [lindex [macro_box [dict get $banks $above]] 1] $y1]} {
-                    fail "bank $above does not stand on bank $bank"
+                if {![near [lindex [macro_box [dict get $banks $above]] 1] [expr {$y1 + 0.432}]]} {
+                    fail "bank $above does not stand 0.432 um above bank $bank"
                 }
             }
         }

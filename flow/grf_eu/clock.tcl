@@ -20,12 +20,14 @@ repair_design -max_wire_length 100
 
 # CLOCK TREE
 # Skew is bounded because port budgets count from the mean arrival, and sign-off holds the registers of
-# port paths within 30 ps of it.
+# port paths within 30 ps of it. A slew of 70 ps at the slow corner stays under sign-off's 60 ps at the
+# typical one.
 set sram_clocks [detach_macro_clocks $sram clk]
 clock_tree_synthesis -max_skew 30 -max_slew 70
 estimate_parasitics -placement
+
 # The SRAMs are clocked 10 ps ahead of the registers, which eases their 50 ps of hold a little and gives
-# the read stage the time.
+# the read stage the time. Tree nets up to 120 um from the pin are tried.
 attach_macro_clocks $sram_clocks BUFx6f_ASAP7_75t_L 10 120
 detailed_placement
 
@@ -36,9 +38,11 @@ read_flow_constraints constraints/grf_eu.func.sdc
 estimate_parasitics -placement
 
 # REPAIR
-# Setup first, at both corners. Hold then takes the delay cells too, which the other steps leave alone,
-# because each input port needs some 50 ps against the tree's derates and every SRAM input 50 ps of its own.
-# The hold margin covers the routed wires and the few ps that the partition loses when timed flat at the top.
+# The rows are under 60% full, so setup repair may spend ten times the usual area on a percent of the
+# period, and at high effort: at normal effort the queue entries and their clock-gate enables stayed
+# 20 ps short. Hold then takes the delay cells too, which the other steps leave alone, because each input
+# port needs some 50 ps against the tree's derates and every SRAM input 50 ps of its own. The hold margin
+# covers the routed wires and the few ps that the partition loses when timed flat at the top.
 set_opt_config -area_per_period 10
 repair_design
 set_effort high

@@ -21,14 +21,15 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 0
 restrict_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 utilization_report $build/6_final_utilization.rpt

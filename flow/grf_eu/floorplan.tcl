@@ -51,16 +51,20 @@ source $platform/openRoad/make_tracks.tcl
 # Two columns of four, flush with the west and east edges, with their pins towards the central channel.
 # Banks run as a ring, 0 to 3 down the west column and 4 to 7 up the east column, so the two banks of every
 # register window are neighbours. The stack sits nearer the north edge, because the south strip holds the
-# queue, decode, issue, tags, return and send.
+# queue, decode, issue, tags, return and send. Stacked banks stand 0.432 um apart: touching, the lowest read
+# pin of the upper bank lay 0.048 um from the M4 obstruction of the lower one, inside M4's wide-metal spacing,
+# and the gap keeps the pins on the M2 to M5 tracks.
 set north_strip 13.68
+set bank_gap 0.432
+set bank_pitch [expr {$sram_height + $bank_gap}]
 set stack_top [expr {$die_height - $core_margin - $north_strip}]
-set stack_bottom [expr {$stack_top - 4 * $sram_height}]
+set stack_bottom [expr {$stack_top - 4 * $sram_height - 3 * $bank_gap}]
 foreach bank {0 1 2 3} {
-    set y [expr {$stack_bottom + (3 - $bank) * $sram_height}]
+    set y [expr {$stack_bottom + (3 - $bank) * $bank_pitch}]
     place_macro -macro_name [[dict get $banks $bank] getName] -location [list 0 $y] -orientation MY -exact
 }
 foreach bank {4 5 6 7} {
-    set y [expr {$stack_bottom + ($bank - 4) * $sram_height}]
+    set y [expr {$stack_bottom + ($bank - 4) * $bank_pitch}]
     set x [expr {$die_width - $sram_width}]
     place_macro -macro_name [[dict get $banks $bank] getName] -location [list $x $y] -orientation R0 -exact
 }

@@ -29,33 +29,21 @@ estimate_parasitics -global_routing
 report_stage_timing $build/5_route_repaired_timing.rpt
 save_stage $build 5_route_global
 
-# Detailed routing takes half an hour or more here, so a global route that is far from timing stops the run.
+# A global route that misses setup by over 5% of the period stops the run before detailed routing.
 set route_limit -42
 if {[worst_slack -max] < $route_limit} {
     error "route: setup WNS [worst_slack -max] ps at global route, under $route_limit ps"
 }
 
 # DETAILED ROUTE
-# The lowest pin of a stacked SRAM (rd_out[0]) lies 0.048 um above the M4 obstruction of the bank below. A
-# via dropped onto it breaks the line-end spacing to that obstruction and to the bank's own VSS stripe,
-# so a cut keep-out over the pin makes the router reach it on M4 from the channel.
-set block [ord::get_db_block]
-set cut [[[ord::get_db] getTech] findLayer V4]
-set dx [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set dy [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram} {
-        set pin [[$inst findITerm {rd_out[0]}] getBBox]
-        odb::dbObstruction_create $block $cut [expr {[$pin xMin] - $dx}] [expr {[$pin yMin] - $dy}] \
-            [expr {[$pin xMax] + $dx}] [expr {[$pin yMax] + $dy}]
-    }
-}
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 check_antennas -report_file $build/5_route_antenna.rpt
 
 # ROUTED TIMING
+# All gains are taken, which also lets the repair move the clock of a late port register: with two plain
+# rounds the register of opnd_valid stayed 65 ps behind the mean arrival and 15 ps short.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 2 -hold_margin 3
+repair_routed_timing -rounds 4 -all_gains -hold_margin 3
 restrict_cells
 extract_parasitics -for_timing
 report_stage_timing $build/5_route_timing.rpt
