@@ -288,9 +288,12 @@ queue entries let every EU take one instruction a cycle.
 Message return
 ^^^^^^^^^^^^^^
 
-An input register at the south centre takes ``ret_*``, then equal-depth relay
-pipelines carry the return east and west to every EU, with a valid for each
-EU. A return with ``ret_eu`` of 6 or 7 is dropped. Each EU's ``ret_credit``
+An input register at the south centre takes ``ret_*``, then one relay
+register for each EU carries the return to it, with a valid for each EU. Each
+relay stands in its EU's band of the spine, 40% of the way from the
+partition's pins to the centre, so that no segment of the 512-bit bus is
+longer than the 420 um that a port path allows (the first route, with one
+relay for each side, had segments of about 600 um to the outer EUs). A return with ``ret_eu`` of 6 or 7 is dropped. Each EU's ``ret_credit``
 pulse returns through the same depth to ``ret_credit[N]``.
 
 Send payload
@@ -301,8 +304,9 @@ round-robin, starting after the EU last granted, one grant a cycle and only
 with a data-port credit. The credit counter starts at zero after a core
 reset; the data port returns its count after ``snd_link`` rises. Every EU's
 payload path to the centre has the same number of register stages, so
-granted payloads never collide, and the chain merges them with AND-OR on one
-bus for each side. The output register drives ``snd_valid``, ``snd_eu``,
+granted payloads never collide. Each EU's payload register stands beside its
+return relay, and the chain merges the payloads with AND-OR on one bus for
+each side, from the outer EU inwards, one AND-OR at each relay. The output register drives ``snd_valid``, ``snd_eu``,
 ``snd_desc`` and ``snd_data``.
 
 Fabric
@@ -428,7 +432,10 @@ M8 and M9.
 Sizes and margins
 -----------------
 
-- Bank stack: four banks of 46.8 um make a column of 187.2 um.
+- Bank stack: four banks of 46.8 um with gaps of 0.432 um make a column of
+  188.5 um. Touching banks left the lowest read pin of each upper bank within
+  M4's wide-metal spacing of the lower bank's obstruction, and 0.432 um is the
+  smallest gap that keeps the pins on the M2 to M5 tracks.
 - Partition: 54% starting utilization (synthesized cells after scan
   replacement, plus SRAMs, over the core), at a height of 230 um. The first
   plan of 150 um by 230 um left about 6,200 um2 for cells beside the SRAMs'
