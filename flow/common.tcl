@@ -386,8 +386,11 @@ proc write_block_views {design sdc views corner} {
     set model_sdc $views/${design}_$corner.model.sdc
     set source [open $sdc]
     set target [open $model_sdc w]
+    set driving_cells {}
     foreach line [split [read $source] \n] {
-        if {![string match set_driving_cell* $line]} {
+        if {[string match set_driving_cell* $line]} {
+            lappend driving_cells $line
+        } else {
             puts $target $line
         }
     }
@@ -404,16 +407,20 @@ proc write_block_views {design sdc views corner} {
     }
 
     # The model gives only the earliest and latest arrival behind the clock pin, so the mean arrival at the
-    # flops, which the top balances its own flops against, goes beside it.
+    # flops, which the top balances its own flops against, goes beside it. The top drives the clock pin with
+    # a cell of its tree, so the SDC's driving cells come back for this.
+    foreach line $driving_cells {
+        eval $line
+    }
     set file [open $views/${design}_$corner.clock w]
-    puts $file [format "mean_arrival_ps %.1f" [mean_flop_arrival]]
+    puts $file [format "mean_arrival_ps %.1f" [mean_flop_arrival [get_name [lindex [all_clocks] 0]]]]
     close $file
 }
 
-# Mean late arrival of the clock at the flops' clock pins; macros and clock gates are left out.
-proc mean_flop_arrival {} {
+# Mean late arrival of a clock at its flops' clock pins; macros and clock gates are left out.
+proc mean_flop_arrival {clock} {
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
@@ -428,11 +435,11 @@ proc mean_flop_arrival {} {
 # The tree balances a hardened block by the latest arrival that its model gives behind the clock pin, which
 # lies some way after the mean at its flops. Buffers go in front of the block's clock pin, one at a time, until
 # the mean at its flops (the pin's arrival plus the mean insertion that its views give) comes within half a
-# buffer of the mean at the top's own flops.
-proc balance_block_clocks {master pin insertion buffer} {
+# buffer of the mean at the top's own flops of that clock.
+proc balance_block_clocks {master pin clock insertion buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set target [mean_flop_arrival]
+    set target [mean_flop_arrival $clock]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} {
             continue

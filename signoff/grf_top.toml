@@ -15,219 +15,266 @@ name = "shift"
 sdc = ["constraints/grf_top.shift.sdc"]
 
 # BUMPS
-# Each rail's bumps stand 51.2 um apart across the die, on every other M9 strap of the rail, and 50 um apart
-# along it, staggered against the other rail's. A 16 um pad feeds its strap at three points.
+# Each rail's bumps stand on every other M9 strap of the rail, 51.2 um apart, in seven rows 50 um apart from
+# 16 um above the south edge, so that the other rail's bumps lie half way between them along each row. A
+# 16 um pad feeds its strap at three points.
 [power]
 sources.VDD = [
-    ["M9", 10.68, 24.0], ["M9", 10.68, 30.0], ["M9", 10.68, 36.0], ["M9", 10.68, 74.0], ["M9", 10.68, 80.0],
-    ["M9", 10.68, 86.0], ["M9", 10.68, 124.0], ["M9", 10.68, 130.0], ["M9", 10.68, 136.0],
-    ["M9", 10.68, 174.0], ["M9", 10.68, 180.0], ["M9", 10.68, 186.0], ["M9", 10.68, 224.0],
-    ["M9", 10.68, 230.0], ["M9", 10.68, 236.0], ["M9", 10.68, 274.0], ["M9", 10.68, 280.0],
-    ["M9", 10.68, 286.0], ["M9", 61.88, 24.0], ["M9", 61.88, 30.0], ["M9", 61.88, 36.0], ["M9", 61.88, 74.0],
-    ["M9", 61.88, 80.0], ["M9", 61.88, 86.0], ["M9", 61.88, 124.0], ["M9", 61.88, 130.0], ["M9", 61.88, 136.0],
-    ["M9", 61.88, 174.0], ["M9", 61.88, 180.0], ["M9", 61.88, 186.0], ["M9", 61.88, 224.0],
-    ["M9", 61.88, 230.0], ["M9", 61.88, 236.0], ["M9", 61.88, 274.0], ["M9", 61.88, 280.0],
-    ["M9", 61.88, 286.0], ["M9", 113.08, 24.0], ["M9", 113.08, 30.0], ["M9", 113.08, 36.0],
-    ["M9", 113.08, 74.0], ["M9", 113.08, 80.0], ["M9", 113.08, 86.0], ["M9", 113.08, 124.0],
-    ["M9", 113.08, 130.0], ["M9", 113.08, 136.0], ["M9", 113.08, 174.0], ["M9", 113.08, 180.0],
-    ["M9", 113.08, 186.0], ["M9", 113.08, 224.0], ["M9", 113.08, 230.0], ["M9", 113.08, 236.0],
-    ["M9", 113.08, 274.0], ["M9", 113.08, 280.0], ["M9", 113.08, 286.0], ["M9", 164.28, 24.0],
-    ["M9", 164.28, 30.0], ["M9", 164.28, 36.0], ["M9", 164.28, 74.0], ["M9", 164.28, 80.0],
-    ["M9", 164.28, 86.0], ["M9", 164.28, 124.0], ["M9", 164.28, 130.0], ["M9", 164.28, 136.0],
-    ["M9", 164.28, 174.0], ["M9", 164.28, 180.0], ["M9", 164.28, 186.0], ["M9", 164.28, 224.0],
-    ["M9", 164.28, 230.0], ["M9", 164.28, 236.0], ["M9", 164.28, 274.0], ["M9", 164.28, 280.0],
-    ["M9", 164.28, 286.0], ["M9", 215.48, 24.0], ["M9", 215.48, 30.0], ["M9", 215.48, 36.0],
-    ["M9", 215.48, 74.0], ["M9", 215.48, 80.0], ["M9", 215.48, 86.0], ["M9", 215.48, 124.0],
-    ["M9", 215.48, 130.0], ["M9", 215.48, 136.0], ["M9", 215.48, 174.0], ["M9", 215.48, 180.0],
-    ["M9", 215.48, 186.0], ["M9", 215.48, 224.0], ["M9", 215.48, 230.0], ["M9", 215.48, 236.0],
-    ["M9", 215.48, 274.0], ["M9", 215.48, 280.0], ["M9", 215.48, 286.0], ["M9", 266.68, 24.0],
-    ["M9", 266.68, 30.0], ["M9", 266.68, 36.0], ["M9", 266.68, 74.0], ["M9", 266.68, 80.0],
-    ["M9", 266.68, 86.0], ["M9", 266.68, 124.0], ["M9", 266.68, 130.0], ["M9", 266.68, 136.0],
-    ["M9", 266.68, 174.0], ["M9", 266.68, 180.0], ["M9", 266.68, 186.0], ["M9", 266.68, 224.0],
-    ["M9", 266.68, 230.0], ["M9", 266.68, 236.0], ["M9", 266.68, 274.0], ["M9", 266.68, 280.0],
-    ["M9", 266.68, 286.0], ["M9", 317.88, 24.0], ["M9", 317.88, 30.0], ["M9", 317.88, 36.0],
-    ["M9", 317.88, 74.0], ["M9", 317.88, 80.0], ["M9", 317.88, 86.0], ["M9", 317.88, 124.0],
-    ["M9", 317.88, 130.0], ["M9", 317.88, 136.0], ["M9", 317.88, 174.0], ["M9", 317.88, 180.0],
-    ["M9", 317.88, 186.0], ["M9", 317.88, 224.0], ["M9", 317.88, 230.0], ["M9", 317.88, 236.0],
-    ["M9", 317.88, 274.0], ["M9", 317.88, 280.0], ["M9", 317.88, 286.0], ["M9", 369.08, 24.0],
-    ["M9", 369.08, 30.0], ["M9", 369.08, 36.0], ["M9", 369.08, 74.0], ["M9", 369.08, 80.0],
-    ["M9", 369.08, 86.0], ["M9", 369.08, 124.0], ["M9", 369.08, 130.0], ["M9", 369.08, 136.0],
-    ["M9", 369.08, 174.0], ["M9", 369.08, 180.0], ["M9", 369.08, 186.0], ["M9", 369.08, 224.0],
-    ["M9", 369.08, 230.0], ["M9", 369.08, 236.0], ["M9", 369.08, 274.0], ["M9", 369.08, 280.0],
-    ["M9", 369.08, 286.0], ["M9", 420.28, 24.0], ["M9", 420.28, 30.0], ["M9", 420.28, 36.0],
-    ["M9", 420.28, 74.0], ["M9", 420.28, 80.0], ["M9", 420.28, 86.0], ["M9", 420.28, 124.0],
-    ["M9", 420.28, 130.0], ["M9", 420.28, 136.0], ["M9", 420.28, 174.0], ["M9", 420.28, 180.0],
-    ["M9", 420.28, 186.0], ["M9", 420.28, 224.0], ["M9", 420.28, 230.0], ["M9", 420.28, 236.0],
-    ["M9", 420.28, 274.0], ["M9", 420.28, 280.0], ["M9", 420.28, 286.0], ["M9", 471.48, 24.0],
-    ["M9", 471.48, 30.0], ["M9", 471.48, 36.0], ["M9", 471.48, 74.0], ["M9", 471.48, 80.0],
-    ["M9", 471.48, 86.0], ["M9", 471.48, 124.0], ["M9", 471.48, 130.0], ["M9", 471.48, 136.0],
-    ["M9", 471.48, 174.0], ["M9", 471.48, 180.0], ["M9", 471.48, 186.0], ["M9", 471.48, 224.0],
-    ["M9", 471.48, 230.0], ["M9", 471.48, 236.0], ["M9", 471.48, 274.0], ["M9", 471.48, 280.0],
-    ["M9", 471.48, 286.0], ["M9", 522.68, 24.0], ["M9", 522.68, 30.0], ["M9", 522.68, 36.0],
-    ["M9", 522.68, 74.0], ["M9", 522.68, 80.0], ["M9", 522.68, 86.0], ["M9", 522.68, 124.0],
-    ["M9", 522.68, 130.0], ["M9", 522.68, 136.0], ["M9", 522.68, 174.0], ["M9", 522.68, 180.0],
-    ["M9", 522.68, 186.0], ["M9", 522.68, 224.0], ["M9", 522.68, 230.0], ["M9", 522.68, 236.0],
-    ["M9", 522.68, 274.0], ["M9", 522.68, 280.0], ["M9", 522.68, 286.0], ["M9", 573.88, 24.0],
-    ["M9", 573.88, 30.0], ["M9", 573.88, 36.0], ["M9", 573.88, 74.0], ["M9", 573.88, 80.0],
-    ["M9", 573.88, 86.0], ["M9", 573.88, 124.0], ["M9", 573.88, 130.0], ["M9", 573.88, 136.0],
-    ["M9", 573.88, 174.0], ["M9", 573.88, 180.0], ["M9", 573.88, 186.0], ["M9", 573.88, 224.0],
-    ["M9", 573.88, 230.0], ["M9", 573.88, 236.0], ["M9", 573.88, 274.0], ["M9", 573.88, 280.0],
-    ["M9", 573.88, 286.0], ["M9", 625.08, 24.0], ["M9", 625.08, 30.0], ["M9", 625.08, 36.0],
-    ["M9", 625.08, 74.0], ["M9", 625.08, 80.0], ["M9", 625.08, 86.0], ["M9", 625.08, 124.0],
-    ["M9", 625.08, 130.0], ["M9", 625.08, 136.0], ["M9", 625.08, 174.0], ["M9", 625.08, 180.0],
-    ["M9", 625.08, 186.0], ["M9", 625.08, 224.0], ["M9", 625.08, 230.0], ["M9", 625.08, 236.0],
-    ["M9", 625.08, 274.0], ["M9", 625.08, 280.0], ["M9", 625.08, 286.0], ["M9", 676.28, 24.0],
-    ["M9", 676.28, 30.0], ["M9", 676.28, 36.0], ["M9", 676.28, 74.0], ["M9", 676.28, 80.0],
-    ["M9", 676.28, 86.0], ["M9", 676.28, 124.0], ["M9", 676.28, 130.0], ["M9", 676.28, 136.0],
-    ["M9", 676.28, 174.0], ["M9", 676.28, 180.0], ["M9", 676.28, 186.0], ["M9", 676.28, 224.0],
-    ["M9", 676.28, 230.0], ["M9", 676.28, 236.0], ["M9", 676.28, 274.0], ["M9", 676.28, 280.0],
-    ["M9", 676.28, 286.0], ["M9", 727.48, 24.0], ["M9", 727.48, 30.0], ["M9", 727.48, 36.0],
-    ["M9", 727.48, 74.0], ["M9", 727.48, 80.0], ["M9", 727.48, 86.0], ["M9", 727.48, 124.0],
-    ["M9", 727.48, 130.0], ["M9", 727.48, 136.0], ["M9", 727.48, 174.0], ["M9", 727.48, 180.0],
-    ["M9", 727.48, 186.0], ["M9", 727.48, 224.0], ["M9", 727.48, 230.0], ["M9", 727.48, 236.0],
-    ["M9", 727.48, 274.0], ["M9", 727.48, 280.0], ["M9", 727.48, 286.0], ["M9", 778.68, 24.0],
-    ["M9", 778.68, 30.0], ["M9", 778.68, 36.0], ["M9", 778.68, 74.0], ["M9", 778.68, 80.0],
-    ["M9", 778.68, 86.0], ["M9", 778.68, 124.0], ["M9", 778.68, 130.0], ["M9", 778.68, 136.0],
-    ["M9", 778.68, 174.0], ["M9", 778.68, 180.0], ["M9", 778.68, 186.0], ["M9", 778.68, 224.0],
-    ["M9", 778.68, 230.0], ["M9", 778.68, 236.0], ["M9", 778.68, 274.0], ["M9", 778.68, 280.0],
-    ["M9", 778.68, 286.0], ["M9", 829.88, 24.0], ["M9", 829.88, 30.0], ["M9", 829.88, 36.0],
-    ["M9", 829.88, 74.0], ["M9", 829.88, 80.0], ["M9", 829.88, 86.0], ["M9", 829.88, 124.0],
-    ["M9", 829.88, 130.0], ["M9", 829.88, 136.0], ["M9", 829.88, 174.0], ["M9", 829.88, 180.0],
-    ["M9", 829.88, 186.0], ["M9", 829.88, 224.0], ["M9", 829.88, 230.0], ["M9", 829.88, 236.0],
-    ["M9", 829.88, 274.0], ["M9", 829.88, 280.0], ["M9", 829.88, 286.0], ["M9", 881.08, 24.0],
-    ["M9", 881.08, 30.0], ["M9", 881.08, 36.0], ["M9", 881.08, 74.0], ["M9", 881.08, 80.0],
-    ["M9", 881.08, 86.0], ["M9", 881.08, 124.0], ["M9", 881.08, 130.0], ["M9", 881.08, 136.0],
-    ["M9", 881.08, 174.0], ["M9", 881.08, 180.0], ["M9", 881.08, 186.0], ["M9", 881.08, 224.0],
-    ["M9", 881.08, 230.0], ["M9", 881.08, 236.0], ["M9", 881.08, 274.0], ["M9", 881.08, 280.0],
-    ["M9", 881.08, 286.0], ["M9", 932.28, 24.0], ["M9", 932.28, 30.0], ["M9", 932.28, 36.0],
-    ["M9", 932.28, 74.0], ["M9", 932.28, 80.0], ["M9", 932.28, 86.0], ["M9", 932.28, 124.0],
-    ["M9", 932.28, 130.0], ["M9", 932.28, 136.0], ["M9", 932.28, 174.0], ["M9", 932.28, 180.0],
-    ["M9", 932.28, 186.0], ["M9", 932.28, 224.0], ["M9", 932.28, 230.0], ["M9", 932.28, 236.0],
-    ["M9", 932.28, 274.0], ["M9", 932.28, 280.0], ["M9", 932.28, 286.0], ["M9", 983.48, 24.0],
-    ["M9", 983.48, 30.0], ["M9", 983.48, 36.0], ["M9", 983.48, 74.0], ["M9", 983.48, 80.0],
-    ["M9", 983.48, 86.0], ["M9", 983.48, 124.0], ["M9", 983.48, 130.0], ["M9", 983.48, 136.0],
-    ["M9", 983.48, 174.0], ["M9", 983.48, 180.0], ["M9", 983.48, 186.0], ["M9", 983.48, 224.0],
-    ["M9", 983.48, 230.0], ["M9", 983.48, 236.0], ["M9", 983.48, 274.0], ["M9", 983.48, 280.0],
-    ["M9", 983.48, 286.0], ["M9", 1034.68, 24.0], ["M9", 1034.68, 30.0], ["M9", 1034.68, 36.0],
-    ["M9", 1034.68, 74.0], ["M9", 1034.68, 80.0], ["M9", 1034.68, 86.0], ["M9", 1034.68, 124.0],
-    ["M9", 1034.68, 130.0], ["M9", 1034.68, 136.0], ["M9", 1034.68, 174.0], ["M9", 1034.68, 180.0],
-    ["M9", 1034.68, 186.0], ["M9", 1034.68, 224.0], ["M9", 1034.68, 230.0], ["M9", 1034.68, 236.0],
-    ["M9", 1034.68, 274.0], ["M9", 1034.68, 280.0], ["M9", 1034.68, 286.0], ["M9", 1085.88, 24.0],
-    ["M9", 1085.88, 30.0], ["M9", 1085.88, 36.0], ["M9", 1085.88, 74.0], ["M9", 1085.88, 80.0],
-    ["M9", 1085.88, 86.0], ["M9", 1085.88, 124.0], ["M9", 1085.88, 130.0], ["M9", 1085.88, 136.0],
-    ["M9", 1085.88, 174.0], ["M9", 1085.88, 180.0], ["M9", 1085.88, 186.0], ["M9", 1085.88, 224.0],
-    ["M9", 1085.88, 230.0], ["M9", 1085.88, 236.0], ["M9", 1085.88, 274.0], ["M9", 1085.88, 280.0],
-    ["M9", 1085.88, 286.0], ["M9", 1137.08, 24.0], ["M9", 1137.08, 30.0], ["M9", 1137.08, 36.0],
-    ["M9", 1137.08, 74.0], ["M9", 1137.08, 80.0], ["M9", 1137.08, 86.0], ["M9", 1137.08, 124.0],
-    ["M9", 1137.08, 130.0], ["M9", 1137.08, 136.0], ["M9", 1137.08, 174.0], ["M9", 1137.08, 180.0],
-    ["M9", 1137.08, 186.0], ["M9", 1137.08, 224.0], ["M9", 1137.08, 230.0], ["M9", 1137.08, 236.0],
-    ["M9", 1137.08, 274.0], ["M9", 1137.08, 280.0], ["M9", 1137.08, 286.0]
+    ["M9", 10.68, 10.88], ["M9", 10.68, 16.00], ["M9", 10.68, 22.00], ["M9", 10.68, 60.00],
+    ["M9", 10.68, 66.00], ["M9", 10.68, 72.00], ["M9", 10.68, 110.00], ["M9", 10.68, 116.00],
+    ["M9", 10.68, 122.00], ["M9", 10.68, 160.00], ["M9", 10.68, 166.00], ["M9", 10.68, 172.00],
+    ["M9", 10.68, 210.00], ["M9", 10.68, 216.00], ["M9", 10.68, 222.00], ["M9", 10.68, 260.00],
+    ["M9", 10.68, 266.00], ["M9", 10.68, 272.00], ["M9", 10.68, 310.00], ["M9", 10.68, 316.00],
+    ["M9", 10.68, 317.68], ["M9", 61.88, 10.88], ["M9", 61.88, 16.00], ["M9", 61.88, 22.00],
+    ["M9", 61.88, 60.00], ["M9", 61.88, 66.00], ["M9", 61.88, 72.00], ["M9", 61.88, 110.00],
+    ["M9", 61.88, 116.00], ["M9", 61.88, 122.00], ["M9", 61.88, 160.00], ["M9", 61.88, 166.00],
+    ["M9", 61.88, 172.00], ["M9", 61.88, 210.00], ["M9", 61.88, 216.00], ["M9", 61.88, 222.00],
+    ["M9", 61.88, 260.00], ["M9", 61.88, 266.00], ["M9", 61.88, 272.00], ["M9", 61.88, 310.00],
+    ["M9", 61.88, 316.00], ["M9", 61.88, 317.68], ["M9", 113.08, 10.88], ["M9", 113.08, 16.00],
+    ["M9", 113.08, 22.00], ["M9", 113.08, 60.00], ["M9", 113.08, 66.00], ["M9", 113.08, 72.00],
+    ["M9", 113.08, 110.00], ["M9", 113.08, 116.00], ["M9", 113.08, 122.00], ["M9", 113.08, 160.00],
+    ["M9", 113.08, 166.00], ["M9", 113.08, 172.00], ["M9", 113.08, 210.00], ["M9", 113.08, 216.00],
+    ["M9", 113.08, 222.00], ["M9", 113.08, 260.00], ["M9", 113.08, 266.00], ["M9", 113.08, 272.00],
+    ["M9", 113.08, 310.00], ["M9", 113.08, 316.00], ["M9", 113.08, 317.68], ["M9", 164.28, 10.88],
+    ["M9", 164.28, 16.00], ["M9", 164.28, 22.00], ["M9", 164.28, 60.00], ["M9", 164.28, 66.00],
+    ["M9", 164.28, 72.00], ["M9", 164.28, 110.00], ["M9", 164.28, 116.00], ["M9", 164.28, 122.00],
+    ["M9", 164.28, 160.00], ["M9", 164.28, 166.00], ["M9", 164.28, 172.00], ["M9", 164.28, 210.00],
+    ["M9", 164.28, 216.00], ["M9", 164.28, 222.00], ["M9", 164.28, 260.00], ["M9", 164.28, 266.00],
+    ["M9", 164.28, 272.00], ["M9", 164.28, 310.00], ["M9", 164.28, 316.00], ["M9", 164.28, 317.68],
+    ["M9", 215.48, 10.88], ["M9", 215.48, 16.00], ["M9", 215.48, 22.00], ["M9", 215.48, 60.00],
+    ["M9", 215.48, 66.00], ["M9", 215.48, 72.00], ["M9", 215.48, 110.00], ["M9", 215.48, 116.00],
+    ["M9", 215.48, 122.00], ["M9", 215.48, 160.00], ["M9", 215.48, 166.00], ["M9", 215.48, 172.00],
+    ["M9", 215.48, 210.00], ["M9", 215.48, 216.00], ["M9", 215.48, 222.00], ["M9", 215.48, 260.00],
+    ["M9", 215.48, 266.00], ["M9", 215.48, 272.00], ["M9", 215.48, 310.00], ["M9", 215.48, 316.00],
+    ["M9", 215.48, 317.68], ["M9", 266.68, 10.88], ["M9", 266.68, 16.00], ["M9", 266.68, 22.00],
+    ["M9", 266.68, 60.00], ["M9", 266.68, 66.00], ["M9", 266.68, 72.00], ["M9", 266.68, 110.00],
+    ["M9", 266.68, 116.00], ["M9", 266.68, 122.00], ["M9", 266.68, 160.00], ["M9", 266.68, 166.00],
+    ["M9", 266.68, 172.00], ["M9", 266.68, 210.00], ["M9", 266.68, 216.00], ["M9", 266.68, 222.00],
+    ["M9", 266.68, 260.00], ["M9", 266.68, 266.00], ["M9", 266.68, 272.00], ["M9", 266.68, 310.00],
+    ["M9", 266.68, 316.00], ["M9", 266.68, 317.68], ["M9", 317.88, 10.88], ["M9", 317.88, 16.00],
+    ["M9", 317.88, 22.00], ["M9", 317.88, 60.00], ["M9", 317.88, 66.00], ["M9", 317.88, 72.00],
+    ["M9", 317.88, 110.00], ["M9", 317.88, 116.00], ["M9", 317.88, 122.00], ["M9", 317.88, 160.00],
+    ["M9", 317.88, 166.00], ["M9", 317.88, 172.00], ["M9", 317.88, 210.00], ["M9", 317.88, 216.00],
+    ["M9", 317.88, 222.00], ["M9", 317.88, 260.00], ["M9", 317.88, 266.00], ["M9", 317.88, 272.00],
+    ["M9", 317.88, 310.00], ["M9", 317.88, 316.00], ["M9", 317.88, 317.68], ["M9", 369.08, 10.88],
+    ["M9", 369.08, 16.00], ["M9", 369.08, 22.00], ["M9", 369.08, 60.00], ["M9", 369.08, 66.00],
+    ["M9", 369.08, 72.00], ["M9", 369.08, 110.00], ["M9", 369.08, 116.00], ["M9", 369.08, 122.00],
+    ["M9", 369.08, 160.00], ["M9", 369.08, 166.00], ["M9", 369.08, 172.00], ["M9", 369.08, 210.00],
+    ["M9", 369.08, 216.00], ["M9", 369.08, 222.00], ["M9", 369.08, 260.00], ["M9", 369.08, 266.00],
+    ["M9", 369.08, 272.00], ["M9", 369.08, 310.00], ["M9", 369.08, 316.00], ["M9", 369.08, 317.68],
+    ["M9", 420.28, 10.88], ["M9", 420.28, 16.00], ["M9", 420.28, 22.00], ["M9", 420.28, 60.00],
+    ["M9", 420.28, 66.00], ["M9", 420.28, 72.00], ["M9", 420.28, 110.00], ["M9", 420.28, 116.00],
+    ["M9", 420.28, 122.00], ["M9", 420.28, 160.00], ["M9", 420.28, 166.00], ["M9", 420.28, 172.00],
+    ["M9", 420.28, 210.00], ["M9", 420.28, 216.00], ["M9", 420.28, 222.00], ["M9", 420.28, 260.00],
+    ["M9", 420.28, 266.00], ["M9", 420.28, 272.00], ["M9", 420.28, 310.00], ["M9", 420.28, 316.00],
+    ["M9", 420.28, 317.68], ["M9", 471.48, 10.88], ["M9", 471.48, 16.00], ["M9", 471.48, 22.00],
+    ["M9", 471.48, 60.00], ["M9", 471.48, 66.00], ["M9", 471.48, 72.00], ["M9", 471.48, 110.00],
+    ["M9", 471.48, 116.00], ["M9", 471.48, 122.00], ["M9", 471.48, 160.00], ["M9", 471.48, 166.00],
+    ["M9", 471.48, 172.00], ["M9", 471.48, 210.00], ["M9", 471.48, 216.00], ["M9", 471.48, 222.00],
+    ["M9", 471.48, 260.00], ["M9", 471.48, 266.00], ["M9", 471.48, 272.00], ["M9", 471.48, 310.00],
+    ["M9", 471.48, 316.00], ["M9", 471.48, 317.68], ["M9", 522.68, 10.88], ["M9", 522.68, 16.00],
+    ["M9", 522.68, 22.00], ["M9", 522.68, 60.00], ["M9", 522.68, 66.00], ["M9", 522.68, 72.00],
+    ["M9", 522.68, 110.00], ["M9", 522.68, 116.00], ["M9", 522.68, 122.00], ["M9", 522.68, 160.00],
+    ["M9", 522.68, 166.00], ["M9", 522.68, 172.00], ["M9", 522.68, 210.00], ["M9", 522.68, 216.00],
+    ["M9", 522.68, 222.00], ["M9", 522.68, 260.00], ["M9", 522.68, 266.00], ["M9", 522.68, 272.00],
+    ["M9", 522.68, 310.00], ["M9", 522.68, 316.00], ["M9", 522.68, 317.68], ["M9", 573.88, 10.88],
+    ["M9", 573.88, 16.00], ["M9", 573.88, 22.00], ["M9", 573.88, 60.00], ["M9", 573.88, 66.00],
+    ["M9", 573.88, 72.00], ["M9", 573.88, 110.00], ["M9", 573.88, 116.00], ["M9", 573.88, 122.00],
+    ["M9", 573.88, 160.00], ["M9", 573.88, 166.00], ["M9", 573.88, 172.00], ["M9", 573.88, 210.00],
+    ["M9", 573.88, 216.00], ["M9", 573.88, 222.00], ["M9", 573.88, 260.00], ["M9", 573.88, 266.00],
+    ["M9", 573.88, 272.00], ["M9", 573.88, 310.00], ["M9", 573.88, 316.00], ["M9", 573.88, 317.68],
+    ["M9", 625.08, 10.88], ["M9", 625.08, 16.00], ["M9", 625.08, 22.00], ["M9", 625.08, 60.00],
+    ["M9", 625.08, 66.00], ["M9", 625.08, 72.00], ["M9", 625.08, 110.00], ["M9", 625.08, 116.00],
+    ["M9", 625.08, 122.00], ["M9", 625.08, 160.00], ["M9", 625.08, 166.00], ["M9", 625.08, 172.00],
+    ["M9", 625.08, 210.00], ["M9", 625.08, 216.00], ["M9", 625.08, 222.00], ["M9", 625.08, 260.00],
+    ["M9", 625.08, 266.00], ["M9", 625.08, 272.00], ["M9", 625.08, 310.00], ["M9", 625.08, 316.00],
+    ["M9", 625.08, 317.68], ["M9", 676.28, 10.88], ["M9", 676.28, 16.00], ["M9", 676.28, 22.00],
+    ["M9", 676.28, 60.00], ["M9", 676.28, 66.00], ["M9", 676.28, 72.00], ["M9", 676.28, 110.00],
+    ["M9", 676.28, 116.00], ["M9", 676.28, 122.00], ["M9", 676.28, 160.00], ["M9", 676.28, 166.00],
+    ["M9", 676.28, 172.00], ["M9", 676.28, 210.00], ["M9", 676.28, 216.00], ["M9", 676.28, 222.00],
+    ["M9", 676.28, 260.00], ["M9", 676.28, 266.00], ["M9", 676.28, 272.00], ["M9", 676.28, 310.00],
+    ["M9", 676.28, 316.00], ["M9", 676.28, 317.68], ["M9", 727.48, 10.88], ["M9", 727.48, 16.00],
+    ["M9", 727.48, 22.00], ["M9", 727.48, 60.00], ["M9", 727.48, 66.00], ["M9", 727.48, 72.00],
+    ["M9", 727.48, 110.00], ["M9", 727.48, 116.00], ["M9", 727.48, 122.00], ["M9", 727.48, 160.00],
+    ["M9", 727.48, 166.00], ["M9", 727.48, 172.00], ["M9", 727.48, 210.00], ["M9", 727.48, 216.00],
+    ["M9", 727.48, 222.00], ["M9", 727.48, 260.00], ["M9", 727.48, 266.00], ["M9", 727.48, 272.00],
+    ["M9", 727.48, 310.00], ["M9", 727.48, 316.00], ["M9", 727.48, 317.68], ["M9", 778.68, 10.88],
+    ["M9", 778.68, 16.00], ["M9", 778.68, 22.00], ["M9", 778.68, 60.00], ["M9", 778.68, 66.00],
+    ["M9", 778.68, 72.00], ["M9", 778.68, 110.00], ["M9", 778.68, 116.00], ["M9", 778.68, 122.00],
+    ["M9", 778.68, 160.00], ["M9", 778.68, 166.00], ["M9", 778.68, 172.00], ["M9", 778.68, 210.00],
+    ["M9", 778.68, 216.00], ["M9", 778.68, 222.00], ["M9", 778.68, 260.00], ["M9", 778.68, 266.00],
+    ["M9", 778.68, 272.00], ["M9", 778.68, 310.00], ["M9", 778.68, 316.00], ["M9", 778.68, 317.68],
+    ["M9", 829.88, 10.88], ["M9", 829.88, 16.00], ["M9", 829.88, 22.00], ["M9", 829.88, 60.00],
+    ["M9", 829.88, 66.00], ["M9", 829.88, 72.00], ["M9", 829.88, 110.00], ["M9", 829.88, 116.00],
+    ["M9", 829.88, 122.00], ["M9", 829.88, 160.00], ["M9", 829.88, 166.00], ["M9", 829.88, 172.00],
+    ["M9", 829.88, 210.00], ["M9", 829.88, 216.00], ["M9", 829.88, 222.00], ["M9", 829.88, 260.00],
+    ["M9", 829.88, 266.00], ["M9", 829.88, 272.00], ["M9", 829.88, 310.00], ["M9", 829.88, 316.00],
+    ["M9", 829.88, 317.68], ["M9", 881.08, 10.88], ["M9", 881.08, 16.00], ["M9", 881.08, 22.00],
+    ["M9", 881.08, 60.00], ["M9", 881.08, 66.00], ["M9", 881.08, 72.00], ["M9", 881.08, 110.00],
+    ["M9", 881.08, 116.00], ["M9", 881.08, 122.00], ["M9", 881.08, 160.00], ["M9", 881.08, 166.00],
+    ["M9", 881.08, 172.00], ["M9", 881.08, 210.00], ["M9", 881.08, 216.00], ["M9", 881.08, 222.00],
+    ["M9", 881.08, 260.00], ["M9", 881.08, 266.00], ["M9", 881.08, 272.00], ["M9", 881.08, 310.00],
+    ["M9", 881.08, 316.00], ["M9", 881.08, 317.68], ["M9", 932.28, 10.88], ["M9", 932.28, 16.00],
+    ["M9", 932.28, 22.00], ["M9", 932.28, 60.00], ["M9", 932.28, 66.00], ["M9", 932.28, 72.00],
+    ["M9", 932.28, 110.00], ["M9", 932.28, 116.00], ["M9", 932.28, 122.00], ["M9", 932.28, 160.00],
+    ["M9", 932.28, 166.00], ["M9", 932.28, 172.00], ["M9", 932.28, 210.00], ["M9", 932.28, 216.00],
+    ["M9", 932.28, 222.00], ["M9", 932.28, 260.00], ["M9", 932.28, 266.00], ["M9", 932.28, 272.00],
+    ["M9", 932.28, 310.00], ["M9", 932.28, 316.00], ["M9", 932.28, 317.68], ["M9", 983.48, 10.88],
+    ["M9", 983.48, 16.00], ["M9", 983.48, 22.00], ["M9", 983.48, 60.00], ["M9", 983.48, 66.00],
+    ["M9", 983.48, 72.00], ["M9", 983.48, 110.00], ["M9", 983.48, 116.00], ["M9", 983.48, 122.00],
+    ["M9", 983.48, 160.00], ["M9", 983.48, 166.00], ["M9", 983.48, 172.00], ["M9", 983.48, 210.00],
+    ["M9", 983.48, 216.00], ["M9", 983.48, 222.00], ["M9", 983.48, 260.00], ["M9", 983.48, 266.00],
+    ["M9", 983.48, 272.00], ["M9", 983.48, 310.00], ["M9", 983.48, 316.00], ["M9", 983.48, 317.68],
+    ["M9", 1034.68, 10.88], ["M9", 1034.68, 16.00], ["M9", 1034.68, 22.00], ["M9", 1034.68, 60.00],
+    ["M9", 1034.68, 66.00], ["M9", 1034.68, 72.00], ["M9", 1034.68, 110.00], ["M9", 1034.68, 116.00],
+    ["M9", 1034.68, 122.00], ["M9", 1034.68, 160.00], ["M9", 1034.68, 166.00], ["M9", 1034.68, 172.00],
+    ["M9", 1034.68, 210.00], ["M9", 1034.68, 216.00], ["M9", 1034.68, 222.00], ["M9", 1034.68, 260.00],
+    ["M9", 1034.68, 266.00], ["M9", 1034.68, 272.00], ["M9", 1034.68, 310.00], ["M9", 1034.68, 316.00],
+    ["M9", 1034.68, 317.68], ["M9", 1085.88, 10.88], ["M9", 1085.88, 16.00], ["M9", 1085.88, 22.00],
+    ["M9", 1085.88, 60.00], ["M9", 1085.88, 66.00], ["M9", 1085.88, 72.00], ["M9", 1085.88, 110.00],
+    ["M9", 1085.88, 116.00], ["M9", 1085.88, 122.00], ["M9", 1085.88, 160.00], ["M9", 1085.88, 166.00],
+    ["M9", 1085.88, 172.00], ["M9", 1085.88, 210.00], ["M9", 1085.88, 216.00], ["M9", 1085.88, 222.00],
+    ["M9", 1085.88, 260.00], ["M9", 1085.88, 266.00], ["M9", 1085.88, 272.00], ["M9", 1085.88, 310.00],
+    ["M9", 1085.88, 316.00], ["M9", 1085.88, 317.68], ["M9", 1137.08, 10.88], ["M9", 1137.08, 16.00],
+    ["M9", 1137.08, 22.00], ["M9", 1137.08, 60.00], ["M9", 1137.08, 66.00], ["M9", 1137.08, 72.00],
+    ["M9", 1137.08, 110.00], ["M9", 1137.08, 116.00], ["M9", 1137.08, 122.00], ["M9", 1137.08, 160.00],
+    ["M9", 1137.08, 166.00], ["M9", 1137.08, 172.00], ["M9", 1137.08, 210.00], ["M9", 1137.08, 216.00],
+    ["M9", 1137.08, 222.00], ["M9", 1137.08, 260.00], ["M9", 1137.08, 266.00], ["M9", 1137.08, 272.00],
+    ["M9", 1137.08, 310.00], ["M9", 1137.08, 316.00], ["M9", 1137.08, 317.68]
 ]
 sources.VSS = [
-    ["M9", 33.08, 49.0], ["M9", 33.08, 55.0], ["M9", 33.08, 61.0], ["M9", 33.08, 99.0], ["M9", 33.08, 105.0],
-    ["M9", 33.08, 111.0], ["M9", 33.08, 149.0], ["M9", 33.08, 155.0], ["M9", 33.08, 161.0],
-    ["M9", 33.08, 199.0], ["M9", 33.08, 205.0], ["M9", 33.08, 211.0], ["M9", 33.08, 249.0],
-    ["M9", 33.08, 255.0], ["M9", 33.08, 261.0], ["M9", 33.08, 299.0], ["M9", 33.08, 305.0],
-    ["M9", 33.08, 311.0], ["M9", 84.28, 49.0], ["M9", 84.28, 55.0], ["M9", 84.28, 61.0], ["M9", 84.28, 99.0],
-    ["M9", 84.28, 105.0], ["M9", 84.28, 111.0], ["M9", 84.28, 149.0], ["M9", 84.28, 155.0],
-    ["M9", 84.28, 161.0], ["M9", 84.28, 199.0], ["M9", 84.28, 205.0], ["M9", 84.28, 211.0],
-    ["M9", 84.28, 249.0], ["M9", 84.28, 255.0], ["M9", 84.28, 261.0], ["M9", 84.28, 299.0],
-    ["M9", 84.28, 305.0], ["M9", 84.28, 311.0], ["M9", 135.48, 49.0], ["M9", 135.48, 55.0],
-    ["M9", 135.48, 61.0], ["M9", 135.48, 99.0], ["M9", 135.48, 105.0], ["M9", 135.48, 111.0],
-    ["M9", 135.48, 149.0], ["M9", 135.48, 155.0], ["M9", 135.48, 161.0], ["M9", 135.48, 199.0],
-    ["M9", 135.48, 205.0], ["M9", 135.48, 211.0], ["M9", 135.48, 249.0], ["M9", 135.48, 255.0],
-    ["M9", 135.48, 261.0], ["M9", 135.48, 299.0], ["M9", 135.48, 305.0], ["M9", 135.48, 311.0],
-    ["M9", 186.68, 49.0], ["M9", 186.68, 55.0], ["M9", 186.68, 61.0], ["M9", 186.68, 99.0],
-    ["M9", 186.68, 105.0], ["M9", 186.68, 111.0], ["M9", 186.68, 149.0], ["M9", 186.68, 155.0],
-    ["M9", 186.68, 161.0], ["M9", 186.68, 199.0], ["M9", 186.68, 205.0], ["M9", 186.68, 211.0],
-    ["M9", 186.68, 249.0], ["M9", 186.68, 255.0], ["M9", 186.68, 261.0], ["M9", 186.68, 299.0],
-    ["M9", 186.68, 305.0], ["M9", 186.68, 311.0], ["M9", 237.88, 49.0], ["M9", 237.88, 55.0],
-    ["M9", 237.88, 61.0], ["M9", 237.88, 99.0], ["M9", 237.88, 105.0], ["M9", 237.88, 111.0],
-    ["M9", 237.88, 149.0], ["M9", 237.88, 155.0], ["M9", 237.88, 161.0], ["M9", 237.88, 199.0],
-    ["M9", 237.88, 205.0], ["M9", 237.88, 211.0], ["M9", 237.88, 249.0], ["M9", 237.88, 255.0],
-    ["M9", 237.88, 261.0], ["M9", 237.88, 299.0], ["M9", 237.88, 305.0], ["M9", 237.88, 311.0],
-    ["M9", 289.08, 49.0], ["M9", 289.08, 55.0], ["M9", 289.08, 61.0], ["M9", 289.08, 99.0],
-    ["M9", 289.08, 105.0], ["M9", 289.08, 111.0], ["M9", 289.08, 149.0], ["M9", 289.08, 155.0],
-    ["M9", 289.08, 161.0], ["M9", 289.08, 199.0], ["M9", 289.08, 205.0], ["M9", 289.08, 211.0],
-    ["M9", 289.08, 249.0], ["M9", 289.08, 255.0], ["M9", 289.08, 261.0], ["M9", 289.08, 299.0],
-    ["M9", 289.08, 305.0], ["M9", 289.08, 311.0], ["M9", 340.28, 49.0], ["M9", 340.28, 55.0],
-    ["M9", 340.28, 61.0], ["M9", 340.28, 99.0], ["M9", 340.28, 105.0], ["M9", 340.28, 111.0],
-    ["M9", 340.28, 149.0], ["M9", 340.28, 155.0], ["M9", 340.28, 161.0], ["M9", 340.28, 199.0],
-    ["M9", 340.28, 205.0], ["M9", 340.28, 211.0], ["M9", 340.28, 249.0], ["M9", 340.28, 255.0],
-    ["M9", 340.28, 261.0], ["M9", 340.28, 299.0], ["M9", 340.28, 305.0], ["M9", 340.28, 311.0],
-    ["M9", 391.48, 49.0], ["M9", 391.48, 55.0], ["M9", 391.48, 61.0], ["M9", 391.48, 99.0],
-    ["M9", 391.48, 105.0], ["M9", 391.48, 111.0], ["M9", 391.48, 149.0], ["M9", 391.48, 155.0],
-    ["M9", 391.48, 161.0], ["M9", 391.48, 199.0], ["M9", 391.48, 205.0], ["M9", 391.48, 211.0],
-    ["M9", 391.48, 249.0], ["M9", 391.48, 255.0], ["M9", 391.48, 261.0], ["M9", 391.48, 299.0],
-    ["M9", 391.48, 305.0], ["M9", 391.48, 311.0], ["M9", 442.68, 49.0], ["M9", 442.68, 55.0],
-    ["M9", 442.68, 61.0], ["M9", 442.68, 99.0], ["M9", 442.68, 105.0], ["M9", 442.68, 111.0],
-    ["M9", 442.68, 149.0], ["M9", 442.68, 155.0], ["M9", 442.68, 161.0], ["M9", 442.68, 199.0],
-    ["M9", 442.68, 205.0], ["M9", 442.68, 211.0], ["M9", 442.68, 249.0], ["M9", 442.68, 255.0],
-    ["M9", 442.68, 261.0], ["M9", 442.68, 299.0], ["M9", 442.68, 305.0], ["M9", 442.68, 311.0],
-    ["M9", 493.88, 49.0], ["M9", 493.88, 55.0], ["M9", 493.88, 61.0], ["M9", 493.88, 99.0],
-    ["M9", 493.88, 105.0], ["M9", 493.88, 111.0], ["M9", 493.88, 149.0], ["M9", 493.88, 155.0],
-    ["M9", 493.88, 161.0], ["M9", 493.88, 199.0], ["M9", 493.88, 205.0], ["M9", 493.88, 211.0],
-    ["M9", 493.88, 249.0], ["M9", 493.88, 255.0], ["M9", 493.88, 261.0], ["M9", 493.88, 299.0],
-    ["M9", 493.88, 305.0], ["M9", 493.88, 311.0], ["M9", 545.08, 49.0], ["M9", 545.08, 55.0],
-    ["M9", 545.08, 61.0], ["M9", 545.08, 99.0], ["M9", 545.08, 105.0], ["M9", 545.08, 111.0],
-    ["M9", 545.08, 149.0], ["M9", 545.08, 155.0], ["M9", 545.08, 161.0], ["M9", 545.08, 199.0],
-    ["M9", 545.08, 205.0], ["M9", 545.08, 211.0], ["M9", 545.08, 249.0], ["M9", 545.08, 255.0],
-    ["M9", 545.08, 261.0], ["M9", 545.08, 299.0], ["M9", 545.08, 305.0], ["M9", 545.08, 311.0],
-    ["M9", 596.28, 49.0], ["M9", 596.28, 55.0], ["M9", 596.28, 61.0], ["M9", 596.28, 99.0],
-    ["M9", 596.28, 105.0], ["M9", 596.28, 111.0], ["M9", 596.28, 149.0], ["M9", 596.28, 155.0],
-    ["M9", 596.28, 161.0], ["M9", 596.28, 199.0], ["M9", 596.28, 205.0], ["M9", 596.28, 211.0],
-    ["M9", 596.28, 249.0], ["M9", 596.28, 255.0], ["M9", 596.28, 261.0], ["M9", 596.28, 299.0],
-    ["M9", 596.28, 305.0], ["M9", 596.28, 311.0], ["M9", 647.48, 49.0], ["M9", 647.48, 55.0],
-    ["M9", 647.48, 61.0], ["M9", 647.48, 99.0], ["M9", 647.48, 105.0], ["M9", 647.48, 111.0],
-    ["M9", 647.48, 149.0], ["M9", 647.48, 155.0], ["M9", 647.48, 161.0], ["M9", 647.48, 199.0],
-    ["M9", 647.48, 205.0], ["M9", 647.48, 211.0], ["M9", 647.48, 249.0], ["M9", 647.48, 255.0],
-    ["M9", 647.48, 261.0], ["M9", 647.48, 299.0], ["M9", 647.48, 305.0], ["M9", 647.48, 311.0],
-    ["M9", 698.68, 49.0], ["M9", 698.68, 55.0], ["M9", 698.68, 61.0], ["M9", 698.68, 99.0],
-    ["M9", 698.68, 105.0], ["M9", 698.68, 111.0], ["M9", 698.68, 149.0], ["M9", 698.68, 155.0],
-    ["M9", 698.68, 161.0], ["M9", 698.68, 199.0], ["M9", 698.68, 205.0], ["M9", 698.68, 211.0],
-    ["M9", 698.68, 249.0], ["M9", 698.68, 255.0], ["M9", 698.68, 261.0], ["M9", 698.68, 299.0],
-    ["M9", 698.68, 305.0], ["M9", 698.68, 311.0], ["M9", 749.88, 49.0], ["M9", 749.88, 55.0],
-    ["M9", 749.88, 61.0], ["M9", 749.88, 99.0], ["M9", 749.88, 105.0], ["M9", 749.88, 111.0],
-    ["M9", 749.88, 149.0], ["M9", 749.88, 155.0], ["M9", 749.88, 161.0], ["M9", 749.88, 199.0],
-    ["M9", 749.88, 205.0], ["M9", 749.88, 211.0], ["M9", 749.88, 249.0], ["M9", 749.88, 255.0],
-    ["M9", 749.88, 261.0], ["M9", 749.88, 299.0], ["M9", 749.88, 305.0], ["M9", 749.88, 311.0],
-    ["M9", 801.08, 49.0], ["M9", 801.08, 55.0], ["M9", 801.08, 61.0], ["M9", 801.08, 99.0],
-    ["M9", 801.08, 105.0], ["M9", 801.08, 111.0], ["M9", 801.08, 149.0], ["M9", 801.08, 155.0],
-    ["M9", 801.08, 161.0], ["M9", 801.08, 199.0], ["M9", 801.08, 205.0], ["M9", 801.08, 211.0],
-    ["M9", 801.08, 249.0], ["M9", 801.08, 255.0], ["M9", 801.08, 261.0], ["M9", 801.08, 299.0],
-    ["M9", 801.08, 305.0], ["M9", 801.08, 311.0], ["M9", 852.28, 49.0], ["M9", 852.28, 55.0],
-    ["M9", 852.28, 61.0], ["M9", 852.28, 99.0], ["M9", 852.28, 105.0], ["M9", 852.28, 111.0],
-    ["M9", 852.28, 149.0], ["M9", 852.28, 155.0], ["M9", 852.28, 161.0], ["M9", 852.28, 199.0],
-    ["M9", 852.28, 205.0], ["M9", 852.28, 211.0], ["M9", 852.28, 249.0], ["M9", 852.28, 255.0],
-    ["M9", 852.28, 261.0], ["M9", 852.28, 299.0], ["M9", 852.28, 305.0], ["M9", 852.28, 311.0],
-    ["M9", 903.48, 49.0], ["M9", 903.48, 55.0], ["M9", 903.48, 61.0], ["M9", 903.48, 99.0],
-    ["M9", 903.48, 105.0], ["M9", 903.48, 111.0], ["M9", 903.48, 149.0], ["M9", 903.48, 155.0],
-    ["M9", 903.48, 161.0], ["M9", 903.48, 199.0], ["M9", 903.48, 205.0], ["M9", 903.48, 211.0],
-    ["M9", 903.48, 249.0], ["M9", 903.48, 255.0], ["M9", 903.48, 261.0], ["M9", 903.48, 299.0],
-    ["M9", 903.48, 305.0], ["M9", 903.48, 311.0], ["M9", 954.68, 49.0], ["M9", 954.68, 55.0],
-    ["M9", 954.68, 61.0], ["M9", 954.68, 99.0], ["M9", 954.68, 105.0], ["M9", 954.68, 111.0],
-    ["M9", 954.68, 149.0], ["M9", 954.68, 155.0], ["M9", 954.68, 161.0], ["M9", 954.68, 199.0],
-    ["M9", 954.68, 205.0], ["M9", 954.68, 211.0], ["M9", 954.68, 249.0], ["M9", 954.68, 255.0],
-    ["M9", 954.68, 261.0], ["M9", 954.68, 299.0], ["M9", 954.68, 305.0], ["M9", 954.68, 311.0],
-    ["M9", 1005.88, 49.0], ["M9", 1005.88, 55.0], ["M9", 1005.88, 61.0], ["M9", 1005.88, 99.0],
-    ["M9", 1005.88, 105.0], ["M9", 1005.88, 111.0], ["M9", 1005.88, 149.0], ["M9", 1005.88, 155.0],
-    ["M9", 1005.88, 161.0], ["M9", 1005.88, 199.0], ["M9", 1005.88, 205.0], ["M9", 1005.88, 211.0],
-    ["M9", 1005.88, 249.0], ["M9", 1005.88, 255.0], ["M9", 1005.88, 261.0], ["M9", 1005.88, 299.0],
-    ["M9", 1005.88, 305.0], ["M9", 1005.88, 311.0], ["M9", 1057.08, 49.0], ["M9", 1057.08, 55.0],
-    ["M9", 1057.08, 61.0], ["M9", 1057.08, 99.0], ["M9", 1057.08, 105.0], ["M9", 1057.08, 111.0],
-    ["M9", 1057.08, 149.0], ["M9", 1057.08, 155.0], ["M9", 1057.08, 161.0], ["M9", 1057.08, 199.0],
-    ["M9", 1057.08, 205.0], ["M9", 1057.08, 211.0], ["M9", 1057.08, 249.0], ["M9", 1057.08, 255.0],
-    ["M9", 1057.08, 261.0], ["M9", 1057.08, 299.0], ["M9", 1057.08, 305.0], ["M9", 1057.08, 311.0],
-    ["M9", 1108.28, 49.0], ["M9", 1108.28, 55.0], ["M9", 1108.28, 61.0], ["M9", 1108.28, 99.0],
-    ["M9", 1108.28, 105.0], ["M9", 1108.28, 111.0], ["M9", 1108.28, 149.0], ["M9", 1108.28, 155.0],
-    ["M9", 1108.28, 161.0], ["M9", 1108.28, 199.0], ["M9", 1108.28, 205.0], ["M9", 1108.28, 211.0],
-    ["M9", 1108.28, 249.0], ["M9", 1108.28, 255.0], ["M9", 1108.28, 261.0], ["M9", 1108.28, 299.0],
-    ["M9", 1108.28, 305.0], ["M9", 1108.28, 311.0], ["M9", 1159.48, 49.0], ["M9", 1159.48, 55.0],
-    ["M9", 1159.48, 61.0], ["M9", 1159.48, 99.0], ["M9", 1159.48, 105.0], ["M9", 1159.48, 111.0],
-    ["M9", 1159.48, 149.0], ["M9", 1159.48, 155.0], ["M9", 1159.48, 161.0], ["M9", 1159.48, 199.0],
-    ["M9", 1159.48, 205.0], ["M9", 1159.48, 211.0], ["M9", 1159.48, 249.0], ["M9", 1159.48, 255.0],
-    ["M9", 1159.48, 261.0], ["M9", 1159.48, 299.0], ["M9", 1159.48, 305.0], ["M9", 1159.48, 311.0]
+    ["M9", 33.08, 10.00], ["M9", 33.08, 16.00], ["M9", 33.08, 22.00], ["M9", 33.08, 60.00],
+    ["M9", 33.08, 66.00], ["M9", 33.08, 72.00], ["M9", 33.08, 110.00], ["M9", 33.08, 116.00],
+    ["M9", 33.08, 122.00], ["M9", 33.08, 160.00], ["M9", 33.08, 166.00], ["M9", 33.08, 172.00],
+    ["M9", 33.08, 210.00], ["M9", 33.08, 216.00], ["M9", 33.08, 222.00], ["M9", 33.08, 260.00],
+    ["M9", 33.08, 266.00], ["M9", 33.08, 272.00], ["M9", 33.08, 310.00], ["M9", 33.08, 314.48],
+    ["M9", 33.08, 314.48], ["M9", 84.28, 10.00], ["M9", 84.28, 16.00], ["M9", 84.28, 22.00],
+    ["M9", 84.28, 60.00], ["M9", 84.28, 66.00], ["M9", 84.28, 72.00], ["M9", 84.28, 110.00],
+    ["M9", 84.28, 116.00], ["M9", 84.28, 122.00], ["M9", 84.28, 160.00], ["M9", 84.28, 166.00],
+    ["M9", 84.28, 172.00], ["M9", 84.28, 210.00], ["M9", 84.28, 216.00], ["M9", 84.28, 222.00],
+    ["M9", 84.28, 260.00], ["M9", 84.28, 266.00], ["M9", 84.28, 272.00], ["M9", 84.28, 310.00],
+    ["M9", 84.28, 314.48], ["M9", 84.28, 314.48], ["M9", 135.48, 10.00], ["M9", 135.48, 16.00],
+    ["M9", 135.48, 22.00], ["M9", 135.48, 60.00], ["M9", 135.48, 66.00], ["M9", 135.48, 72.00],
+    ["M9", 135.48, 110.00], ["M9", 135.48, 116.00], ["M9", 135.48, 122.00], ["M9", 135.48, 160.00],
+    ["M9", 135.48, 166.00], ["M9", 135.48, 172.00], ["M9", 135.48, 210.00], ["M9", 135.48, 216.00],
+    ["M9", 135.48, 222.00], ["M9", 135.48, 260.00], ["M9", 135.48, 266.00], ["M9", 135.48, 272.00],
+    ["M9", 135.48, 310.00], ["M9", 135.48, 314.48], ["M9", 135.48, 314.48], ["M9", 186.68, 10.00],
+    ["M9", 186.68, 16.00], ["M9", 186.68, 22.00], ["M9", 186.68, 60.00], ["M9", 186.68, 66.00],
+    ["M9", 186.68, 72.00], ["M9", 186.68, 110.00], ["M9", 186.68, 116.00], ["M9", 186.68, 122.00],
+    ["M9", 186.68, 160.00], ["M9", 186.68, 166.00], ["M9", 186.68, 172.00], ["M9", 186.68, 210.00],
+    ["M9", 186.68, 216.00], ["M9", 186.68, 222.00], ["M9", 186.68, 260.00], ["M9", 186.68, 266.00],
+    ["M9", 186.68, 272.00], ["M9", 186.68, 310.00], ["M9", 186.68, 314.48], ["M9", 186.68, 314.48],
+    ["M9", 237.88, 10.00], ["M9", 237.88, 16.00], ["M9", 237.88, 22.00], ["M9", 237.88, 60.00],
+    ["M9", 237.88, 66.00], ["M9", 237.88, 72.00], ["M9", 237.88, 110.00], ["M9", 237.88, 116.00],
+    ["M9", 237.88, 122.00], ["M9", 237.88, 160.00], ["M9", 237.88, 166.00], ["M9", 237.88, 172.00],
+    ["M9", 237.88, 210.00], ["M9", 237.88, 216.00], ["M9", 237.88, 222.00], ["M9", 237.88, 260.00],
+    ["M9", 237.88, 266.00], ["M9", 237.88, 272.00], ["M9", 237.88, 310.00], ["M9", 237.88, 314.48],
+    ["M9", 237.88, 314.48], ["M9", 289.08, 10.00], ["M9", 289.08, 16.00], ["M9", 289.08, 22.00],
+    ["M9", 289.08, 60.00], ["M9", 289.08, 66.00], ["M9", 289.08, 72.00], ["M9", 289.08, 110.00],
+    ["M9", 289.08, 116.00], ["M9", 289.08, 122.00], ["M9", 289.08, 160.00], ["M9", 289.08, 166.00],
+    ["M9", 289.08, 172.00], ["M9", 289.08, 210.00], ["M9", 289.08, 216.00], ["M9", 289.08, 222.00],
+    ["M9", 289.08, 260.00], ["M9", 289.08, 266.00], ["M9", 289.08, 272.00], ["M9", 289.08, 310.00],
+    ["M9", 289.08, 314.48], ["M9", 289.08, 314.48], ["M9", 340.28, 10.00], ["M9", 340.28, 16.00],
+    ["M9", 340.28, 22.00], ["M9", 340.28, 60.00], ["M9", 340.28, 66.00], ["M9", 340.28, 72.00],
+    ["M9", 340.28, 110.00], ["M9", 340.28, 116.00], ["M9", 340.28, 122.00], ["M9", 340.28, 160.00],
+    ["M9", 340.28, 166.00], ["M9", 340.28, 172.00], ["M9", 340.28, 210.00], ["M9", 340.28, 216.00],
+    ["M9", 340.28, 222.00], ["M9", 340.28, 260.00], ["M9", 340.28, 266.00], ["M9", 340.28, 272.00],
+    ["M9", 340.28, 310.00], ["M9", 340.28, 314.48], ["M9", 340.28, 314.48], ["M9", 391.48, 10.00],
+    ["M9", 391.48, 16.00], ["M9", 391.48, 22.00], ["M9", 391.48, 60.00], ["M9", 391.48, 66.00],
+    ["M9", 391.48, 72.00], ["M9", 391.48, 110.00], ["M9", 391.48, 116.00], ["M9", 391.48, 122.00],
+    ["M9", 391.48, 160.00], ["M9", 391.48, 166.00], ["M9", 391.48, 172.00], ["M9", 391.48, 210.00],
+    ["M9", 391.48, 216.00], ["M9", 391.48, 222.00], ["M9", 391.48, 260.00], ["M9", 391.48, 266.00],
+    ["M9", 391.48, 272.00], ["M9", 391.48, 310.00], ["M9", 391.48, 314.48], ["M9", 391.48, 314.48],
+    ["M9", 442.68, 10.00], ["M9", 442.68, 16.00], ["M9", 442.68, 22.00], ["M9", 442.68, 60.00],
+    ["M9", 442.68, 66.00], ["M9", 442.68, 72.00], ["M9", 442.68, 110.00], ["M9", 442.68, 116.00],
+    ["M9", 442.68, 122.00], ["M9", 442.68, 160.00], ["M9", 442.68, 166.00], ["M9", 442.68, 172.00],
+    ["M9", 442.68, 210.00], ["M9", 442.68, 216.00], ["M9", 442.68, 222.00], ["M9", 442.68, 260.00],
+    ["M9", 442.68, 266.00], ["M9", 442.68, 272.00], ["M9", 442.68, 310.00], ["M9", 442.68, 314.48],
+    ["M9", 442.68, 314.48], ["M9", 493.88, 10.00], ["M9", 493.88, 16.00], ["M9", 493.88, 22.00],
+    ["M9", 493.88, 60.00], ["M9", 493.88, 66.00], ["M9", 493.88, 72.00], ["M9", 493.88, 110.00],
+    ["M9", 493.88, 116.00], ["M9", 493.88, 122.00], ["M9", 493.88, 160.00], ["M9", 493.88, 166.00],
+    ["M9", 493.88, 172.00], ["M9", 493.88, 210.00], ["M9", 493.88, 216.00], ["M9", 493.88, 222.00],
+    ["M9", 493.88, 260.00], ["M9", 493.88, 266.00], ["M9", 493.88, 272.00], ["M9", 493.88, 310.00],
+    ["M9", 493.88, 314.48], ["M9", 493.88, 314.48], ["M9", 545.08, 10.00], ["M9", 545.08, 16.00],
+    ["M9", 545.08, 22.00], ["M9", 545.08, 60.00], ["M9", 545.08, 66.00], ["M9", 545.08, 72.00],
+    ["M9", 545.08, 110.00], ["M9", 545.08, 116.00], ["M9", 545.08, 122.00], ["M9", 545.08, 160.00],
+    ["M9", 545.08, 166.00], ["M9", 545.08, 172.00], ["M9", 545.08, 210.00], ["M9", 545.08, 216.00],
+    ["M9", 545.08, 222.00], ["M9", 545.08, 260.00], ["M9", 545.08, 266.00], ["M9", 545.08, 272.00],
+    ["M9", 545.08, 310.00], ["M9", 545.08, 314.48], ["M9", 545.08, 314.48], ["M9", 596.28, 10.00],
+    ["M9", 596.28, 16.00], ["M9", 596.28, 22.00], ["M9", 596.28, 60.00], ["M9", 596.28, 66.00],
+    ["M9", 596.28, 72.00], ["M9", 596.28, 110.00], ["M9", 596.28, 116.00], ["M9", 596.28, 122.00],
+    ["M9", 596.28, 160.00], ["M9", 596.28, 166.00], ["M9", 596.28, 172.00], ["M9", 596.28, 210.00],
+    ["M9", 596.28, 216.00], ["M9", 596.28, 222.00], ["M9", 596.28, 260.00], ["M9", 596.28, 266.00],
+    ["M9", 596.28, 272.00], ["M9", 596.28, 310.00], ["M9", 596.28, 314.48], ["M9", 596.28, 314.48],
+    ["M9", 647.48, 10.00], ["M9", 647.48, 16.00], ["M9", 647.48, 22.00], ["M9", 647.48, 60.00],
+    ["M9", 647.48, 66.00], ["M9", 647.48, 72.00], ["M9", 647.48, 110.00], ["M9", 647.48, 116.00],
+    ["M9", 647.48, 122.00], ["M9", 647.48, 160.00], ["M9", 647.48, 166.00], ["M9", 647.48, 172.00],
+    ["M9", 647.48, 210.00], ["M9", 647.48, 216.00], ["M9", 647.48, 222.00], ["M9", 647.48, 260.00],
+    ["M9", 647.48, 266.00], ["M9", 647.48, 272.00], ["M9", 647.48, 310.00], ["M9", 647.48, 314.48],
+    ["M9", 647.48, 314.48], ["M9", 698.68, 10.00], ["M9", 698.68, 16.00], ["M9", 698.68, 22.00],
+    ["M9", 698.68, 60.00], ["M9", 698.68, 66.00], ["M9", 698.68, 72.00], ["M9", 698.68, 110.00],
+    ["M9", 698.68, 116.00], ["M9", 698.68, 122.00], ["M9", 698.68, 160.00], ["M9", 698.68, 166.00],
+    ["M9", 698.68, 172.00], ["M9", 698.68, 210.00], ["M9", 698.68, 216.00], ["M9", 698.68, 222.00],
+    ["M9", 698.68, 260.00], ["M9", 698.68, 266.00], ["M9", 698.68, 272.00], ["M9", 698.68, 310.00],
+    ["M9", 698.68, 314.48], ["M9", 698.68, 314.48], ["M9", 749.88, 10.00], ["M9", 749.88, 16.00],
+    ["M9", 749.88, 22.00], ["M9", 749.88, 60.00], ["M9", 749.88, 66.00], ["M9", 749.88, 72.00],
+    ["M9", 749.88, 110.00], ["M9", 749.88, 116.00], ["M9", 749.88, 122.00], ["M9", 749.88, 160.00],
+    ["M9", 749.88, 166.00], ["M9", 749.88, 172.00], ["M9", 749.88, 210.00], ["M9", 749.88, 216.00],
+    ["M9", 749.88, 222.00], ["M9", 749.88, 260.00], ["M9", 749.88, 266.00], ["M9", 749.88, 272.00],
+    ["M9", 749.88, 310.00], ["M9", 749.88, 314.48], ["M9", 749.88, 314.48], ["M9", 801.08, 10.00],
+    ["M9", 801.08, 16.00], ["M9", 801.08, 22.00], ["M9", 801.08, 60.00], ["M9", 801.08, 66.00],
+    ["M9", 801.08, 72.00], ["M9", 801.08, 110.00], ["M9", 801.08, 116.00], ["M9", 801.08, 122.00],
+    ["M9", 801.08, 160.00], ["M9", 801.08, 166.00], ["M9", 801.08, 172.00], ["M9", 801.08, 210.00],
+    ["M9", 801.08, 216.00], ["M9", 801.08, 222.00], ["M9", 801.08, 260.00], ["M9", 801.08, 266.00],
+    ["M9", 801.08, 272.00], ["M9", 801.08, 310.00], ["M9", 801.08, 314.48], ["M9", 801.08, 314.48],
+    ["M9", 852.28, 10.00], ["M9", 852.28, 16.00], ["M9", 852.28, 22.00], ["M9", 852.28, 60.00],
+    ["M9", 852.28, 66.00], ["M9", 852.28, 72.00], ["M9", 852.28, 110.00], ["M9", 852.28, 116.00],
+    ["M9", 852.28, 122.00], ["M9", 852.28, 160.00], ["M9", 852.28, 166.00], ["M9", 852.28, 172.00],
+    ["M9", 852.28, 210.00], ["M9", 852.28, 216.00], ["M9", 852.28, 222.00], ["M9", 852.28, 260.00],
+    ["M9", 852.28, 266.00], ["M9", 852.28, 272.00], ["M9", 852.28, 310.00], ["M9", 852.28, 314.48],
+    ["M9", 852.28, 314.48], ["M9", 903.48, 10.00], ["M9", 903.48, 16.00], ["M9", 903.48, 22.00],
+    ["M9", 903.48, 60.00], ["M9", 903.48, 66.00], ["M9", 903.48, 72.00], ["M9", 903.48, 110.00],
+    ["M9", 903.48, 116.00], ["M9", 903.48, 122.00], ["M9", 903.48, 160.00], ["M9", 903.48, 166.00],
+    ["M9", 903.48, 172.00], ["M9", 903.48, 210.00], ["M9", 903.48, 216.00], ["M9", 903.48, 222.00],
+    ["M9", 903.48, 260.00], ["M9", 903.48, 266.00], ["M9", 903.48, 272.00], ["M9", 903.48, 310.00],
+    ["M9", 903.48, 314.48], ["M9", 903.48, 314.48], ["M9", 954.68, 10.00], ["M9", 954.68, 16.00],
+    ["M9", 954.68, 22.00], ["M9", 954.68, 60.00], ["M9", 954.68, 66.00], ["M9", 954.68, 72.00],
+    ["M9", 954.68, 110.00], ["M9", 954.68, 116.00], ["M9", 954.68, 122.00], ["M9", 954.68, 160.00],
+    ["M9", 954.68, 166.00], ["M9", 954.68, 172.00], ["M9", 954.68, 210.00], ["M9", 954.68, 216.00],
+    ["M9", 954.68, 222.00], ["M9", 954.68, 260.00], ["M9", 954.68, 266.00], ["M9", 954.68, 272.00],
+    ["M9", 954.68, 310.00], ["M9", 954.68, 314.48], ["M9", 954.68, 314.48], ["M9", 1005.88, 10.00],
+    ["M9", 1005.88, 16.00], ["M9", 1005.88, 22.00], ["M9", 1005.88, 60.00], ["M9", 1005.88, 66.00],
+    ["M9", 1005.88, 72.00], ["M9", 1005.88, 110.00], ["M9", 1005.88, 116.00], ["M9", 1005.88, 122.00],
+    ["M9", 1005.88, 160.00], ["M9", 1005.88, 166.00], ["M9", 1005.88, 172.00], ["M9", 1005.88, 210.00],
+    ["M9", 1005.88, 216.00], ["M9", 1005.88, 222.00], ["M9", 1005.88, 260.00], ["M9", 1005.88, 266.00],
+    ["M9", 1005.88, 272.00], ["M9", 1005.88, 310.00], ["M9", 1005.88, 314.48], ["M9", 1005.88, 314.48],
+    ["M9", 1057.08, 10.00], ["M9", 1057.08, 16.00], ["M9", 1057.08, 22.00], ["M9", 1057.08, 60.00],
+    ["M9", 1057.08, 66.00], ["M9", 1057.08, 72.00], ["M9", 1057.08, 110.00], ["M9", 1057.08, 116.00],
+    ["M9", 1057.08, 122.00], ["M9", 1057.08, 160.00], ["M9", 1057.08, 166.00], ["M9", 1057.08, 172.00],
+    ["M9", 1057.08, 210.00], ["M9", 1057.08, 216.00], ["M9", 1057.08, 222.00], ["M9", 1057.08, 260.00],
+    ["M9", 1057.08, 266.00], ["M9", 1057.08, 272.00], ["M9", 1057.08, 310.00], ["M9", 1057.08, 314.48],
+    ["M9", 1057.08, 314.48], ["M9", 1108.28, 10.00], ["M9", 1108.28, 16.00], ["M9", 1108.28, 22.00],
+    ["M9", 1108.28, 60.00], ["M9", 1108.28, 66.00], ["M9", 1108.28, 72.00], ["M9", 1108.28, 110.00],
+    ["M9", 1108.28, 116.00], ["M9", 1108.28, 122.00], ["M9", 1108.28, 160.00], ["M9", 1108.28, 166.00],
+    ["M9", 1108.28, 172.00], ["M9", 1108.28, 210.00], ["M9", 1108.28, 216.00], ["M9", 1108.28, 222.00],
+    ["M9", 1108.28, 260.00], ["M9", 1108.28, 266.00], ["M9", 1108.28, 272.00], ["M9", 1108.28, 310.00],
+    ["M9", 1108.28, 314.48], ["M9", 1108.28, 314.48], ["M9", 1159.48, 10.00], ["M9", 1159.48, 16.00],
+    ["M9", 1159.48, 22.00], ["M9", 1159.48, 60.00], ["M9", 1159.48, 66.00], ["M9", 1159.48, 72.00],
+    ["M9", 1159.48, 110.00], ["M9", 1159.48, 116.00], ["M9", 1159.48, 122.00], ["M9", 1159.48, 160.00],
+    ["M9", 1159.48, 166.00], ["M9", 1159.48, 172.00], ["M9", 1159.48, 210.00], ["M9", 1159.48, 216.00],
+    ["M9", 1159.48, 222.00], ["M9", 1159.48, 260.00], ["M9", 1159.48, 266.00], ["M9", 1159.48, 272.00],
+    ["M9", 1159.48, 310.00], ["M9", 1159.48, 314.48], ["M9", 1159.48, 314.48]
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]",
+    "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]",
+    "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+    "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+    "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+    "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the interface note ignores address bits 1:0, and CTRL, the only writable register, holds bits 1:0 alone"
 
 [[macro]]
 name = "grf_eu"

@@ -13,8 +13,11 @@ set_wire_rc -clock -layer M5
 # CLOCK TREES
 # The partitions' models give the insertion delay behind each clock pin, which the tree balances against
 # the top's own registers, so each partition's pin is reached that much earlier. Skew is bounded because
-# port budgets count from the mean arrival.
-clock_tree_synthesis -max_skew 30 -max_slew 70
+# port budgets count from the mean arrival. From the default buffer list the core_clk tree took 15 levels
+# of mostly small buffers across the die and reached the flops about 790 ps after the pin, which the 5%
+# derate turns into 40 ps lost on every path; the strong buffers alone keep the levels few.
+clock_tree_synthesis -max_skew 30 -max_slew 70 -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 release_repair_cells
 detailed_placement
 
@@ -24,10 +27,12 @@ read_flow_constraints constraints/grf_top.func.sdc
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
+# The tree balances each partition by the latest arrival behind its pin, so its flops come out some 40 ps
+# ahead of the top's. Delay buffers at the pins bring the means together.
 set file [open $partition_views/grf_eu_SS.clock]
 regexp {mean_arrival_ps ([0-9.]+)} [read $file] -> insertion
 close $file
-balance_block_clocks $partition core_clk $insertion BUFx4f_ASAP7_75t_L
+balance_block_clocks $partition core_clk core_clk $insertion BUFx4f_ASAP7_75t_L
 release_repair_cells
 detailed_placement
 estimate_parasitics -placement
@@ -35,7 +40,9 @@ report_stage_timing $build/4_cts_tree_timing.rpt
 
 # REPAIR
 # Setup buffers leave the spine's regions before legalization, as at placement. Hold buffers stand at the
-# registers that they serve, so they keep the region of their register and are placed after.
+# registers that they serve, so they keep the region of their register and are placed after. Some 1,900
+# input-port registers need 50 to 75 ps of hold each against the derates of a 700 ps tree, which passes the
+# repair's usual cap on buffers.
 set_opt_config -area_per_period 10
 repair_design
 repair_timing -setup

@@ -23,14 +23,15 @@ repair_timing -setup
 release_repair_cells
 detailed_placement
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 0
 restrict_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 utilization_report $build/6_final_utilization.rpt

@@ -8,7 +8,10 @@ set_wire_values
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells take the wide gaps, which cuts the fill instances that sign-off reads five- to ninefold.
+# The router's checker finds no new marker beside them.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 

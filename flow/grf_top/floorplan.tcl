@@ -124,7 +124,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # REGIONS
 # Cells of the named instances stay inside a box of the spine, and other cells keep out of it, so no two
 # boxes may overlap.
-proc spine_region {name x y width height pattern} {
+proc spine_region {name x y width height patterns} {
     global block dbu
     set box [lmap value [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
         [expr {$x + $width / 2}] [expr {$y + $height / 2}]] { expr {round($value * $dbu)} }]
@@ -140,8 +140,11 @@ proc spine_region {name x y width height pattern} {
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                break
+            }
         }
     }
     puts [format "floorplan: %s holds %d cells at x = %.1f um" $name [llength [$group getInsts]] $x]
@@ -180,6 +183,25 @@ dict for {eu inst} $eus {
         set x [expr {max($first_relay_x, $skid_x + ($relay + 1) * ($pin_x - $skid_x) / ($relays + 1))}]
         spine_region dispatch${eu}_relay$relay $x $y $relay_width [expr {$band - 0.54}] "u_dispatch${eu}_relay$relay.*"
     }
+}
+
+# Each EU's return and send relays share a box in the EU's band, 40% of the way from the partition's
+# return and send pins to the south centre: the wire to the partition counts against the port budget, and
+# the wire to the centre has the whole cycle.
+set centre_x [expr {$die_width / 2}]
+set message_width 70.0
+dict for {eu inst} $eus {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^(ret|snd)_data} [[$iterm getMTerm] getName]]} {
+            lappend pins [microns [[$iterm getBBox] xCenter]]
+        }
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set x [expr {$pin_x + 0.4 * ($centre_x - $pin_x)}]
+    set y [expr {$spine - ($eu + 0.5) * $band}]
+    spine_region message$eu $x $y $message_width [expr {$band - 0.54}] \
+        [list "u_return_relay$eu.*" "u_send_relay$eu.*"]
 }
 
 # POWER

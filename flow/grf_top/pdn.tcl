@@ -26,7 +26,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -halo {0 0 0 0}
+# With no halo the M6 straps west of u_eu0 ended 0.044 um from its edge, inside M6 spacing; 0.2 um keeps
+# every strap end clear.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -halo {0.2 0 0.2 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -10,8 +10,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # GLOBAL ROUTE
-# The spine carries the dispatch, return, send and fabric buses side by side, and the first route crowded
-# the east edge of the dispatch region beyond the platform's reserve of a quarter of each layer. The
+# The spine carries the dispatch, return, send and fabric buses side by side, and with the platform's
+# reserve of a quarter of each layer the first route crowded the east edge of the dispatch region. The
 # cells are sparse here (6% of the rows), so the long-haul layers keep only a tenth back. The route stops
 # the run if it can't end without overflow.
 set_global_routing_layer_adjustment M2-M3 0.25
@@ -20,35 +20,56 @@ global_route -congestion_report_file $build/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build/5_route_global_timing.rpt
 
-# Setup buffers leave the spine's regions before legalization, hold buffers keep their register's. Hold
-# is repaired here only to the check itself: the routed wires repair the rest.
-global_route -start_incremental
-repair_design
-repair_timing -setup
-release_repair_cells
-detailed_placement
-unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 0
-restrict_cells
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage_timing $build/5_route_repaired_timing.rpt
-save_stage $build 5_route_global
-
-# A global route that is far from timing stops the run before detailed routing.
-set route_limit -42
-if {[worst_slack -max] < $route_limit} {
-    error "route: setup WNS [worst_slack -max] ps at global route, under $route_limit ps"
-}
+# Nothing is repaired on the global routes. Their detours put the clock trunk up to 300 ps late and long
+# buses onto M2, which the routed wires don't bear out, and the buffers that this asked for, for hold and
+# for setup alike, overflowed the spine. The layout goes to detailed routing as the tree left it and is
+# repaired on extracted wires.
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $build/5_route_antenna.rpt
+extract_parasitics -for_timing
+report_stage_timing $build/5_route_detailed_timing.rpt
+save_stage $build 5_route_detailed
 
 # ROUTED TIMING
+# The repair also moves the clocks of late registers, which puts the top's flops later than the tree
+# left them.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 2 -hold_margin 3
+repair_routed_timing -rounds 6 -all_gains -hold_margin 0
+restrict_cells
+extract_parasitics -for_timing
+
+# PARTITION CLOCK PINS
+# On the routed wires a partition's flops can lie up to 40 ps ahead of the top's. Each such pin gets delay
+# buffers at about 20 ps apiece, which a last repair routes; it leaves the clocks as they are.
+set file [open $partition_views/grf_eu_SS.clock]
+regexp {mean_arrival_ps ([0-9.]+)} [read $file] -> insertion
+close $file
+set target [mean_flop_arrival core_clk]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+global_route -start_incremental
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+        continue
+    }
+    set name [$inst getName]
+    set offset [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $insertion - $target}]
+    set count [expr {$offset < -10 ? round(-$offset / 20.0) : 0}]
+    set box [[$inst findITerm core_clk] getBBox]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.0}]]
+    for {set added 0} {$added < $count} {incr added} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/core_clk] -location $location \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    }
+    puts [format "clock: %s flops %+.1f ps from the top's mean %.1f ps, %d buffers added" $name $offset $target $count]
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_routed_timing -rounds 2 -hold_margin 0
 restrict_cells
 extract_parasitics -for_timing
 report_stage_timing $build/5_route_timing.rpt
