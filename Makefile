@@ -27,6 +27,7 @@ include tools/tools.mk
 include mk/ci.mk
 include mk/docs.mk
 include mk/checks.mk
+include mk/signoff.mk
 include models/model.mk
 
 .DELETE_ON_ERROR:
@@ -106,6 +107,13 @@ $(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.spef &: $(EU)/6_final.stamp
 # The SRAMs have no layout, so their cells stay empty in the stream.
 $(EU)/6_final.gds: $(EU)/6_final.def
 	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(EU)/6_final_gds.log)
+
+# RESULT CHECK
+# make grf_eu-result judges a level's final layout (flow/checks.tcl) and fails on what signoff/pending does not
+# hold. The report is build/LEVEL/6_final_checks.rpt.
+%-result: build/%/6_final.odb
+	$(call layout,flow/$*/result.tcl,build/$*/6_final_checks.log) || { tail -3 build/$*/6_final_checks.log; exit 1; }
+	cat build/$*/6_final_checks.rpt
 
 # ECO ROUND
 # make grf_eu-eco repairs the final layout against the parasitics of the sign-off run in ECO_FROM (by
@@ -253,6 +261,27 @@ $(1)-timing: build/$(1)/$(STAGE)_timing_func.rpt build/$(1)/$(STAGE)_timing_shif
 endef
 
 $(foreach level,grf_eu grf_top,$(eval $(call timing_rules,$(level))))
+
+# FLAT TIMING
+# make flat-timing times the routed top with each partition copy as its own netlist and parasitics, at SS and
+# FF in both modes, one session each, into build/flat. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_EU_NETLIST and
+# FLAT_EU_SPEF name other inputs, such as sign-off's, where {corner} stands for SS or FF. Every session runs,
+# and the target fails if any could not time the block or found negative slack.
+FLAT_OUT ?= build/flat
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+		for mode in func shift; do \
+			FLAT_OUT=$(FLAT_OUT) CORNER=$$corner MODE=$$mode \
+				$(call layout,flow/flat_timing.tcl,$(FLAT_OUT)/$${corner}_$$mode.log) \
+				|| { grep -h "^Error" $(FLAT_OUT)/$${corner}_$$mode.log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+.PHONY: flat-timing
 
 # FLOORPLAN CHECK
 # make grf_eu-check STAGE=2_floorplan holds a saved stage to the floorplan and scan targets.

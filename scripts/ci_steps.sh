@@ -22,24 +22,35 @@ step() {
 # The function checks need only the sources, so they run beside the flow.
 function_checks() {
   for level in grf_eu grf_top; do
-    step "$level.function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs" \
-      --out "$out/$level.function"
+    step "$level.function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+      -j "$jobs" --out "$out/$level.function"
   done
 }
 
-# FLOW AT FULL SIZE
-# The partition goes through detailed routing, since the top takes its views from the final stage.
-flow_checks() {
-  step grf_eu.flow make grf_eu-final
+# PARTITION CHECKS
+# Early sign-off on the placement and equivalence of the routed netlist, beside the top's flow.
+partition_checks() {
   step grf_eu.early signoff run signoff/grf_eu.toml --early build/grf_eu/3_place.def -j "$jobs" \
     --out "$out/grf_eu.early"
+  step grf_eu.equivalence make grf_eu-equivalence STAGE=5_route
+}
+
+# FLOW AT FULL SIZE
+# Both levels go through detailed routing to GDS. The result check of each level fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a
+# router marker or negative slack that the list of open items does not hold.
+flow_checks() {
+  step grf_eu.flow make grf_eu-final grf_eu-views
+  step grf_eu.result make grf_eu-result
   step grf_eu.floorplan_check make grf_eu-check STAGE=3_place
-  step grf_top.flow make grf_top-place
+  partition_checks &
+  step grf_top.flow make grf_top-final
+  step grf_top.result make grf_top-result
+  step grf_top.floorplan_check make grf_top-check STAGE=3_place
   step grf_top.early signoff run signoff/grf_top.toml --early build/grf_top/3_place.def -j "$jobs" \
     --out "$out/grf_top.early"
-  step grf_top.floorplan_check make grf_top-check STAGE=3_place
-  step grf_eu.equivalence make grf_eu-equivalence
-  step grf_top.equivalence make grf_top-equivalence
+  step grf_top.equivalence make grf_top-equivalence STAGE=5_route
+  wait
 }
 
 step lock signoff lock

@@ -1,0 +1,188 @@
+source flow/common.tcl
+
+set started [clock seconds]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat"}]
+file mkdir $out_dir
+
+# INPUTS
+proc readable {path what} {
+    if {![file isfile $path] || ![file readable $path] || [file size $path] == 0} {
+        error "flat: $what $path is missing, unreadable or empty"
+    }
+    return $path
+}
+
+# A path may hold {corner}, for sign-off's parasitics of each corner.
+proc input_file {variable default} {
+    global corner
+    set path [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+    return [readable [string map [list "{corner}" $corner] $path] $variable]
+}
+
+set top_netlist [input_file FLAT_TOP_NETLIST build/grf_top/6_final.v]
+set top_spef [input_file FLAT_TOP_SPEF build/grf_top/6_final.spef]
+set eu_netlist [input_file FLAT_EU_NETLIST build/grf_eu/6_final.v]
+set eu_spef [input_file FLAT_EU_SPEF build/grf_eu/6_final.spef]
+set sdc [readable constraints/grf_top.$mode.sdc SDC]
+
+# LIBRARIES
+# Liberty alone, without LEF, so that the partition stays a module of its own and read_spef -path finds it.
+# The SRAM has one view for every corner.
+set sram fakeram7_64x256
+set sram_lib [readable $lib_dir/$sram.lib Liberty]
+foreach lib [corner_libraries $corner {L}] {
+    readable $lib Liberty
+}
+read_timing $corner {L} [list $sram_lib]
+
+# LINK
+read_verilog $top_netlist
+read_verilog $eu_netlist
+if {![link_design grf_top]} {
+    error "flat: grf_top did not link"
+}
+
+set partitions [get_cells -quiet -filter "ref_name == grf_eu"]
+if {![llength $partitions]} {
+    error "flat: the top holds no instance of grf_eu"
+}
+foreach instance $partitions {
+    if {![get_property $instance is_hierarchical]} {
+        error "flat: [get_full_name $instance] is linked as an empty box, not from $eu_netlist"
+    }
+}
+
+# Fill, decap and tap cells have no timing view and stay empty. Any other such cell is an error.
+set empty [get_cells -hierarchical -quiet -filter {is_hierarchical == false && liberty_cell == NULL &&
+    ref_name !~ FILLER* && ref_name !~ DECAP* && ref_name !~ TAPCELL*}]
+if {[llength $empty]} {
+    error "flat: [llength $empty] cells have no timing view, among them [get_full_name [lindex $empty 0]]\
+        ([get_property [lindex $empty 0] ref_name])"
+}
+
+# PARASITICS
+if {![read_spef $top_spef]} {
+    error "flat: $top_spef could not be read"
+}
+foreach instance $partitions {
+    if {![read_spef -path [get_full_name $instance] $eu_spef]} {
+        error "flat: $eu_spef could not be read for [get_full_name $instance]"
+    }
+}
+
+# Outputs that drive nothing have no wire in either file. Any other driver without parasitics means that a
+# file does not belong to its netlist.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> unannotated names partial]} {
+    error "flat: no parasitic annotation count"
+}
+foreach name [regexp -all -inline {\S+} $names] {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+        error "flat: $name drives a net without parasitics"
+    }
+}
+if {$partial} {
+    error "flat: $partial drivers have parasitics only in part"
+}
+
+# CONSTRAINTS
+# The mode's SDC as it stands, with scan_en held by case analysis as in sign-off. The layout steps free
+# it instead (read_flow_constraints), so their reports also hold the scan paths in the functional mode.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The top's SDC sees no SRAM, so the partition's 10% derate on the SRAM's typical-only view is set here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+
+# SUMMARY
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+set hold_failing [sta::endpoint_violation_count min]
+
+set report $out_dir/${corner}_$mode.rpt
+set out [open $report w]
+puts $out "corner $corner"
+puts $out "mode $mode"
+puts $out "sdc $sdc"
+puts $out "top $top_netlist $top_spef"
+puts $out "partition $eu_netlist $eu_spef ([llength $partitions] copies)"
+puts $out [format "setup_wns_ps %.1f" $setup_wns]
+puts $out [format "setup_tns_ps %.1f" $setup_tns]
+puts $out "setup_failing_endpoints $setup_failing"
+puts $out [format "hold_wns_ps %.1f" $hold_wns]
+puts $out [format "hold_tns_ps %.1f" $hold_tns]
+puts $out "hold_failing_endpoints $hold_failing"
+puts $out "drivers_without_parasitics $unannotated (all drive nothing)"
+puts $out ""
+close $out
+
+# CLOCKS
+report_clock_skew -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+
+# BOUNDARY PATHS
+# Worst slack through each copy's pins, both ways, then the worst paths of all copies.
+proc worst_through {pins delay} {
+    set worst ""
+    foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+set out [open $report a]
+puts $out "\nBoundary worst slack (ps)"
+puts $out [format "%-8s %10s %10s %10s %10s" instance into_setup into_hold out_setup out_hold]
+foreach instance $partitions {
+    set into [get_pins -of_objects $instance -filter "direction == input"]
+    set out_of [get_pins -of_objects $instance -filter "direction == output"]
+    puts $out [format "%-8s %10s %10s %10s %10s" [get_full_name $instance] [worst_through $into max] \
+        [worst_through $into min] [worst_through $out_of max] [worst_through $out_of min]]
+}
+close $out
+
+set into [get_pins -of_objects $partitions -filter "direction == input"]
+set out_of [get_pins -of_objects $partitions -filter "direction == output"]
+foreach {label pins} [list "into the partitions" $into "out of the partitions" $out_of] {
+    foreach {delay check} {max setup min hold} {
+        set out [open $report a]
+        puts $out "\nWorst $check paths $label"
+        close $out
+        report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 \
+            -fields {slew cap fanout} -digits 1 >> $report
+    }
+}
+
+# RUN LOG
+set status [open /proc/self/status]
+regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+close $status
+set summary [open $out_dir/summary.txt a]
+puts $summary [format "%s %s %s setup_wns_ps %.1f setup_tns_ps %.1f setup_failing %d hold_wns_ps %.1f\
+    hold_tns_ps %.1f hold_failing %d wall_s %d peak_mb %d top %s partition %s" \
+    [clock format $started -format "%Y-%m-%dT%H:%M:%S"] $corner $mode $setup_wns $setup_tns $setup_failing \
+    $hold_wns $hold_tns $hold_failing [expr {[clock seconds] - $started}] [expr {$peak_kb / 1024}] \
+    $top_spef $eu_spef]
+close $summary
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+    error [format "flat: %s %s misses timing, setup %.1f ps, hold %.1f ps" $corner $mode $setup_wns $hold_wns]
+}
