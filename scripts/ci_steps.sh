@@ -20,10 +20,21 @@ step() {
 
 # FUNCTION
 # The function checks need only the sources, so they run beside the flow.
+# The sign-off command can fail to start a mutant's bench with 'Text file busy' when another of its jobs
+# forks while the script is being written. Such a run is made once more, and the summary notes it.
+function_run() {
+  local level=$1
+  local run=$out/$level.function
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "$run" && return 0
+  grep -q 'Text file busy' "$run.log" || return 1
+  echo "function checks of $level: the sign-off command could not start a bench (Text file busy), run again"
+  echo "note  $level.function: run again, the sign-off command could not start a bench (Text file busy)" >> "$summary"
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "$run"
+}
+
 function_checks() {
   for level in grf_eu grf_top; do
-    step "$level.function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-      -j "$jobs" --out "$out/$level.function"
+    step "$level.function" function_run "$level"
   done
 }
 

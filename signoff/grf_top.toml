@@ -1,6 +1,10 @@
 include = "signoff/grf_top.limits.toml"
 design = "designs/grf_top.json"
 
+# The timer audit of the routed partition runs for hours, and the top holds six copies of its pins, so its
+# tools get three times the usual time.
+patience = 3
+
 [files]
 synth = "build/grf_top/1_synth.v"
 def = "build/grf_top/6_final.def"
