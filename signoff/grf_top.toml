@@ -280,6 +280,42 @@ names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdat
     "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the interface note ignores address bits 1:0, and CTRL, the only writable register, holds bits 1:0 alone"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.ack_q", "u_csr.busy_q", "u_csr.ctrl_q"]
+reason = "counter-read acknowledge into csr_clk, counter-read request and the two CTRL bits into core_clk, each by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_q"]
+reason = "asynchronous core reset pin, synchronized on both edges by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.first_q"]
+reason = "asynchronous fabric reset pin, synchronized on both edges by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_csr_reset_sync.first_q"]
+reason = "asynchronous register-port reset pin, synchronized on both edges by two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_q"]
+to = ["u_csr.rdata_q"]
+reason = "the snapshot holds while the acknowledge is high, and the register side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.address_q"]
+to = ["u_counters.ack_q", "u_counters.snapshot_q", "u_counters.u_snapshot_gate.u_icg.ENA"]
+reason = "the counter address holds while the request is high, and the core side uses it only after the synchronized request"
+
 [[macro]]
 name = "grf_eu"
 lef = "build/grf_eu/abstract/grf_eu.lef"
