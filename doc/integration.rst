@@ -8,26 +8,38 @@ top, so chip integration sees only the top.
 Hand-off views
 --------------
 
-``make handoff`` builds these for each level under ``build/LEVEL/handoff/``.
+``make grf_eu-final grf_eu-views grf_top-final`` builds these. The top's own
+abstract and timing models are not built yet, so chip integration can take
+its layout, netlist and parasitics only.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Partition
+     - Top
    * - Layout
-     - ``LEVEL.gds``
+     - ``build/grf_eu/6_final.gds``
+     - ``build/grf_top/6_final.gds``
    * - Abstract
-     - ``LEVEL.lef``
+     - ``build/grf_eu/abstract/grf_eu.lef``
+     - not built
    * - Timing models
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a
-       session of its own
+     - ``build/grf_eu/abstract/grf_eu_SS.lib``, ``_TT.lib``, ``_FF.lib``, each
+       written in a session of its own from an SDC without driving cells
+     - not built
+   * - Mean clock arrival at the flops
+     - ``build/grf_eu/abstract/grf_eu_SS.clock``
+     - not built
    * - Netlist
-     - ``LEVEL.v``
+     - ``build/grf_eu/6_final.v``
+     - ``build/grf_top/6_final.v``
    * - Parasitics
-     - ``LEVEL.spef``
+     - ``build/grf_eu/6_final.spef``
+     - ``build/grf_top/6_final.spef``
    * - Constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/grf_eu.func.sdc``, ``constraints/grf_eu.shift.sdc``
+     - ``constraints/grf_top.func.sdc``, ``constraints/grf_top.shift.sdc``
 
 Clocks and resets
 -----------------

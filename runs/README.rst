@@ -66,11 +66,41 @@ partitions.
      - 43
      - 115,666 with fill
 
-A clean clone of commit ``6ac3edb`` ran the CI steps in 33 minutes with all
-eleven passing (lock; function checks with mutants at both levels; the
-partition's flow through its final stage and the top's through placement;
-early sign-off runs; floorplan checks; equivalence of both levels), and gave
-the partition's final netlist bit for bit.
+   * - second route (bank gap, per-EU relays)
+     - ``grf_eu``
+     - final (GDS)
+     - -15.0 (flow), -7.7 (sign-off)
+     - -41.5 (flow), -188.7 (sign-off)
+     - +6.4 (FF, flow), +6.8 (sign-off)
+     - 0
+     - 0
+     - 12,350
+   * - second route (bank gap, per-EU relays)
+     - ``grf_top``
+     - final (GDS)
+     - -79.8 (flow), -84.2 (sign-off)
+     - -10,535 (flow), -6,137 (sign-off)
+     - -44.3 (FF, flow), -43.6 (sign-off)
+     - 0
+     - 0
+     - 115,666 with fill
+   * - flat timing of the second route
+     - both
+     - final
+     - -71.1
+     - -10,739
+     - -45.6 (FF)
+     - n/a
+     - n/a
+     - n/a
+
+A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
+levels through placement, the partition to GDS) in 33 minutes with all eleven
+passing. A clean clone of commit ``528586c`` ran the CI steps through routing
+at both levels: every flow, result, floorplan, early sign-off and equivalence
+step passed, and the partition's function check stopped once when the
+sign-off command could not start a mutant's bench (Text file busy). CI now
+runs such a check once more on that error alone.
 
 Records:
 
@@ -78,3 +108,6 @@ Records:
 - First placement of both levels
 - Partition clock tree, routing and the first whole sign-off run
 - Top: first clock tree and route
+- Flat timing across the hierarchy
+- Second route of both levels: bank gap, per-EU relays and decap fill
+- Whole sign-off runs of the second route
