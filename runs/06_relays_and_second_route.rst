@@ -122,6 +122,15 @@ changes started from 42,205 markers in the crowded spine and still had 16,648
 after four rounds and 35 minutes, so it was stopped and the layout before it
 kept. An ECO of this size needs room in the spine first.
 
+The routed clock nets follow their bounding boxes closely (routed length
+within 20% of the half-perimeter on the longest ones), so the skew does not
+come from detours. The tree has long unbuffered nets instead: the root net
+spans 400 um, and nets of 250 to 315 um drive the western branches
+(``clknet_10_0__f_core_clk``, ``clknet_3_0__f_core_clk``,
+``clknet_4_0_0_core_clk``), whose extracted delay is well above the tree
+builder's estimate. A bound on the distance between clock buffers is the
+next change to try.
+
 Not done in this pass: a route of the clock trunk that keeps the west side on
 time (a pre-routed trunk on M7, or wider spine channels at the west edge),
 and an ECO round small enough to route. Both are open items in
