@@ -13,10 +13,11 @@ set_wire_rc -clock -layer M5
 # CLOCK TREES
 # The partitions' models give the insertion delay behind each clock pin, which the tree balances against
 # the top's own registers, so each partition's pin is reached that much earlier. Skew is bounded because
-# port budgets count from the mean arrival. From the default buffer list the core_clk tree took 15 levels
-# of mostly small buffers across the die and reached the flops about 790 ps after the pin, which the 5%
-# derate turns into 40 ps lost on every path; the strong buffers alone keep the levels few.
-clock_tree_synthesis -max_skew 30 -max_slew 70 -root_buf BUFx24_ASAP7_75t_L \
+# port budgets count from the mean arrival. The tree uses strong buffers only, which shortens the insertion
+# delay that the 5% derate takes from every path. Unbounded, it drove the western branches through nets of
+# 250 to 400 um, whose extracted delay put those flops 100 ps late once routed. A buffer every 120 um at
+# most keeps the partitions' flops within 20 ps of the top's after routing.
+clock_tree_synthesis -max_skew 30 -max_slew 70 -distance_between_buffers 120 -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 release_repair_cells
 detailed_placement
