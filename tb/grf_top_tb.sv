@@ -168,6 +168,10 @@ module grf_top_tb;
   longint core_release_cycle = 0;
   int link_rise_edge = -1;
 
+  // Registers power up with any value and take the first reset a few edges after the pin, so the outputs are
+  // ignored until the first flush.
+  bit core_outputs_defined = 1'b0;
+
   // Outputs are at rest from the fifth edge with the pin low through the third edge after it rises.
   function automatic bit core_quiet_window();
     return (!core_rst_n && core_fall_edges >= 5) || (core_rst_n && core_rise_edges <= 3);
@@ -423,6 +427,7 @@ module grf_top_tb;
     ret_driven = null;
     snd_block_credits = 0;
     refresh_return_pending();
+    core_outputs_defined = 1'b1;
   endfunction
 
   // RESET CHECKS
@@ -591,9 +596,9 @@ module grf_top_tb;
   function automatic void run_pipes();
     for (int e = 0; e < EUS; e++) begin
       bit link;
-      link = res_link[e] === 1'b1;
+      link = core_outputs_defined && res_link[e] === 1'b1;
 
-      if (res_credit[e] === 1'b1) begin
+      if (core_outputs_defined && res_credit[e] === 1'b1) begin
         if (pipe_result_credits[e] >= 8) fail($sformatf("eu%0d res_credit beyond eight", e));
         else pipe_result_credits[e]++;
         if (lanes[e].accepted.size() == 0) begin
@@ -672,10 +677,10 @@ module grf_top_tb;
 
   function automatic void run_returns();
     bit link;
-    link = ret_link === 1'b1;
+    link = core_outputs_defined && ret_link === 1'b1;
 
     for (int e = 0; e < EUS; e++)
-      if (ret_credit[e] === 1'b1) begin
+      if (core_outputs_defined && ret_credit[e] === 1'b1) begin
         if (trace) $display("%0d: ret_credit[%0d]", cycle, e);
         last_ret_credit_at[e] = cycle;
         if (ret_credits[e] >= 2) fail($sformatf("ret_credit[%0d] beyond two", e));
@@ -753,11 +758,11 @@ module grf_top_tb;
 
   function automatic void run_sends();
     bit link;
-    link = snd_link === 1'b1;
+    link = core_outputs_defined && snd_link === 1'b1;
 
     if (next_snd_credit && link) snd_block_credits = snd_block_credits >= 15 ? 15 : snd_block_credits + 1;
 
-    if (snd_valid === 1'b1) begin
+    if (core_outputs_defined && snd_valid === 1'b1) begin
       int eu;
       eu = snd_eu;
       if (snd_block_credits <= 0) fail("send payload without a send credit");
@@ -819,11 +824,13 @@ module grf_top_tb;
     if (!core_rst_n && core_fall_edges == 5) flush_core();
 
     track_ctrl();
-    check_reset_outputs();
-    accept_dispatch();
-    advance_heads();
-    check_operands();
-    advance_heads();
+    if (core_outputs_defined) begin
+      check_reset_outputs();
+      accept_dispatch();
+      advance_heads();
+      check_operands();
+      advance_heads();
+    end
     run_pipes();
     run_returns();
     run_sends();
