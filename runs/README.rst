@@ -93,6 +93,24 @@ partitions.
      - n/a
      - n/a
      - n/a
+   * - third route (clock buffers every 120 um at most)
+     - ``grf_top``
+     - final (GDS)
+     - +16.7 (flow), met at every corner (sign-off)
+     - 0
+     - +0.2 (FF, flow), -8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 115,666 with fill
+   * - flat timing of the third route
+     - both
+     - final
+     - +6.7
+     - 0
+     - -5.9 (FF)
+     - n/a
+     - n/a
+     - n/a
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -100,7 +118,11 @@ passing. A clean clone of commit ``528586c`` ran the CI steps through routing
 at both levels: every flow, result, floorplan, early sign-off and equivalence
 step passed, and the partition's function check stopped once when the
 sign-off command could not start a mutant's bench (Text file busy). CI now
-runs such a check once more on that error alone.
+runs such a check once more on that error alone. A clean clone of commit
+``0a5c21e`` then passed all thirteen CI steps in 41 minutes (``ci: 13 passed,
+0 failed``), and its DEFs, routed netlists, partition views and synthesized
+netlists equal the ones that this README's figures come from, byte for byte
+(the GDS files differ only in their time stamps).
 
 Records:
 
@@ -110,4 +132,4 @@ Records:
 - Top: first clock tree and route
 - Flat timing across the hierarchy
 - Second route of both levels: bank gap, per-EU relays and decap fill
-- Whole sign-off runs of the second route
+- Third top route and the whole sign-off runs
