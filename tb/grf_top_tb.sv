@@ -201,7 +201,7 @@ module grf_top_tb;
   longint passes_seen[EUS];
   longint broadcast_seen[EUS];
   longint payloads_seen[EUS];
-  logic [255:0] last_source0[EUS];  // source 0 of each EU's latest pass
+  logic [255:0] last_sources[EUS][3];  // sources of each EU's latest pass
   longint last_pass_at[EUS];
   longint last_ret_credit_at[EUS];
 
@@ -538,7 +538,7 @@ module grf_top_tb;
         bus[0] = opnd_data0[e];
         bus[1] = opnd_data1[e];
         bus[2] = opnd_data2[e];
-        last_source0[e] = bus[0];
+        for (int s = 0; s < 3; s++) last_sources[e][s] = bus[s];
         last_pass_at[e] = cycle;
         passes_seen[e]++;
         if (measure) begin
@@ -1901,8 +1901,29 @@ module grf_top_tb;
     for (int e = 0; e < EUS; e++)
       for (int i = 0; i < 8; i++) lanes[e].push_dispatch(make_send(0, 64 + 8 * i, $urandom));
     wait_idle(2000, "sends of collapsed results");
+    reads_beside_held_writes();
     pipe_latency = 2;
     check_credits_home("credits");
+  endtask
+
+  // Reads of a register while a write to the next register waits in the pipes. The source's last byte is byte 31
+  // of its first register, so the pass takes one register and must not wait for the write.
+  task automatic reads_beside_held_writes();
+    int numbers[4] = '{4, 10, 20, 26};
+    longint passes_before[EUS];
+    for (int e = 0; e < EUS; e++) begin
+      pipe_result_hold[e] = 1'b1;
+      passes_before[e] = passes_seen[e];
+      foreach (numbers[k]) begin
+        lanes[e].push_dispatch(make_alu(0, 0, 1, $urandom_range(63), make_source(40 + k, 0, 4, 3, 1, 2), '0, '0,
+                                        make_dest(numbers[k] + 1, 0, 1, 2)));
+        lanes[e].push_dispatch(make_alu(0, 0, 1, $urandom_range(63), make_source(numbers[k], 19, 0, 2, 3, 0), '0,
+                                        '0, make_dest(52 + 8 * k, 0, 1, 2)));
+      end
+    end
+    wait_passes(passes_before, 8, "reads beside writes held in the pipes");
+    for (int e = 0; e < EUS; e++) pipe_result_hold[e] = 1'b0;
+    wait_idle(2000, "reads beside writes held in the pipes");
   endtask
 
   // SIMD32 instructions whose last pass reads the register that their first pass writes, behind zero to two
@@ -2192,16 +2213,17 @@ module grf_top_tb;
     end
   endtask
 
-  // A read of r2 dispatched at each offset from a return into r2, once with the return in each return entry.
-  // Partial writes hold bank 3, so the return waits in its entry. Whether the read sees the return, and when a
-  // read that waits for it issues, depend only on when the return and the read reach the EU. So the first offset
-  // at which the read sees the return, and the read's timing against ret_credit, must be the same for both
-  // entries. The reference model is told to ignore r2 and r3, and the bench judges the reads itself.
+  // A read of r2 from all three source slots dispatched at each offset from a return into r2, once with the
+  // return in each return entry. Partial writes hold bank 3, so the return waits in its entry. Whether a slot sees
+  // the return, and when a read that waits for it issues, depend only on when the return and the read reach the
+  // EU. So the first offset at which each slot sees the return, and the read's timing against ret_credit, must be
+  // the same for both entries. The third slot may read a cycle after the other two, because only two sources are
+  // gathered a cycle. The reference model is told to ignore r2 and r3, and the bench judges the reads itself.
   task automatic return_crossover();
     longint passes_before[EUS];
     localparam int FIRST = -4;
     localparam int OFFSETS = 15;
-    int outcome[EUS][2][OFFSETS];  // 0 old data, 1 new data, 2 neither
+    int outcome[EUS][3][2][OFFSETS];  // 0 old data, 1 new data, 2 neither
     longint after_credit[EUS][2][OFFSETS];
     for (int round = 0; round < 2 * OFFSETS; round++) begin
       int offset;
@@ -2245,7 +2267,8 @@ module grf_top_tb;
           for (int e = 0; e < EUS; e++) queue_return(e, 0, 2, returned[e]);
         for (int e = 0; e < EUS; e++) begin
           if (tick == 4 + e + offset)
-            lanes[e].push_dispatch(make_alu(0, 0, 1, 0, make_source(2, 0, 4, 3, 1, 2), '0, '0, make_dest(44, 0, 1, 2)));
+            lanes[e].push_dispatch(make_alu(0, 0, 3, 0, make_source(2, 0, 4, 3, 1, 2), make_source(2, 0, 4, 3, 1, 2),
+                                            make_source(2, 0, 4, 3, 1, 2), make_dest(44, 0, 1, 2)));
           if (!forgotten[e] && returns_accepted - accepted_before > e) begin
             for (int r = 2; r < 4; r++)
               for (int b = 0; b < 32; b++) board[e].file.known[0][r][b] = 1'b0;
@@ -2256,34 +2279,42 @@ module grf_top_tb;
       wait_idle(2000, "return crossover");
       directed_returns = 1'b0;
       for (int e = 0; e < EUS; e++) begin
-        outcome[e][entry][round / 2] = last_source0[e] === previous[e][255:0] ? 0
-                                       : last_source0[e] === returned[e][255:0] ? 1 : 2;
+        for (int s = 0; s < 3; s++)
+          outcome[e][s][entry][round / 2] = last_sources[e][s] === previous[e][255:0] ? 0
+                                            : last_sources[e][s] === returned[e][255:0] ? 1 : 2;
         after_credit[e][entry][round / 2] = last_pass_at[e] - last_ret_credit_at[e];
       end
     end
 
     for (int e = 0; e < EUS; e++) begin
-      int first_new[2];
-      for (int entry = 0; entry < 2; entry++) begin
-        first_new[entry] = OFFSETS;
-        for (int k = 0; k < OFFSETS; k++) begin
-          if (outcome[e][entry][k] == 2)
-            fail($sformatf("eu%0d read r2 at offset %0d from a return: neither the old nor the returned data", e,
-                           FIRST + k));
-          if (outcome[e][entry][k] == 1 && first_new[entry] == OFFSETS) first_new[entry] = k;
-          if (outcome[e][entry][k] == 0 && first_new[entry] < OFFSETS)
-            fail($sformatf("eu%0d read old r2 at offset %0d from a return, after new data at offset %0d", e,
-                           FIRST + k, FIRST + first_new[entry]));
+      for (int s = 0; s < 3; s++) begin
+        int first_new[2];
+        for (int entry = 0; entry < 2; entry++) begin
+          first_new[entry] = OFFSETS;
+          for (int k = 0; k < OFFSETS; k++) begin
+            if (outcome[e][s][entry][k] == 2)
+              fail($sformatf("eu%0d read r2 in source %0d at offset %0d from a return: %s", e, s, FIRST + k,
+                             "neither the old nor the returned data"));
+            if (outcome[e][s][entry][k] == 1 && first_new[entry] == OFFSETS) first_new[entry] = k;
+            if (outcome[e][s][entry][k] == 0 && first_new[entry] < OFFSETS)
+              fail($sformatf("eu%0d read old r2 in source %0d at offset %0d from a return, after new data at %0d", e,
+                             s, FIRST + k, FIRST + first_new[entry]));
+          end
         end
+        $display("eu%0d: reads in source %0d see a return from offset %0d and %0d", e, s, FIRST + first_new[0],
+                 FIRST + first_new[1]);
+        if (first_new[0] != first_new[1])
+          fail($sformatf("eu%0d: reads in source %0d see a return from offset %0d in one entry and %0d in the other", e,
+                         s, FIRST + first_new[0], FIRST + first_new[1]));
       end
-      $display("eu%0d: reads see a return from offset %0d and %0d", e, FIRST + first_new[0], FIRST + first_new[1]);
-      if (first_new[0] != first_new[1])
-        fail($sformatf("eu%0d: reads see a return from offset %0d with one return entry and %0d with the other", e,
-                       FIRST + first_new[0], FIRST + first_new[1]));
-      for (int k = 0; k < OFFSETS; k++)
-        if (outcome[e][0][k] == 1 && outcome[e][1][k] == 1 && after_credit[e][0][k] != after_credit[e][1][k])
+      for (int k = 0; k < OFFSETS; k++) begin
+        bit waited;
+        waited = 1'b1;
+        for (int s = 0; s < 3; s++) waited &= outcome[e][s][0][k] == 1 && outcome[e][s][1][k] == 1;
+        if (waited && after_credit[e][0][k] != after_credit[e][1][k])
           fail($sformatf("eu%0d: a read at offset %0d from a return passes %0d and %0d cycles after ret_credit",
                          e, FIRST + k, after_credit[e][0][k], after_credit[e][1][k]));
+      end
     end
   endtask
 
