@@ -95,9 +95,27 @@ check-clock:
 check-targets:
 	@status=0; $(MAKE) -s check-block-targets || status=1; $(MAKE) -s check-clock || status=1; exit $$status
 
+# PROOFS
+# A mutant that no test can catch is answered by a proof that its change never shows: an induction over the
+# issue stage, clock gates modelled as latches, from the first reset on and with scan_en low. An induction
+# that does not close within the steps fails. Make PROOF_COLLAPSE name another property file to try a false one.
+PROOF_COLLAPSE ?= tests/proofs/grf_eu_issue_collapse.sv
+PROOF_COLLAPSE_RTL = rtl/grf_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/grf_clock_gate.sv rtl/grf_eu_span.sv \
+	rtl/grf_eu_pass_window.sv rtl/grf_eu_issue.sv
+
+proof_collapse_script = read_slang --top grf_eu_issue -Irtl $(PROOF_COLLAPSE_RTL) $(PROOF_COLLAPSE); proc; flatten; \
+	opt -fast; clk2fflogic; opt_clean; sat -tempinduct -prove-asserts -set-assumes -maxsteps 12 -seq 1 -verify
+
+check-proofs:
+	@mkdir -p $(CHECKS)/proofs
+	@if yosys -q -l $(CHECKS)/proofs/collapse.log -p '$(proof_collapse_script)' > /dev/null 2>&1 \
+		&& grep -q 'Induction step proven: SUCCESS' $(CHECKS)/proofs/collapse.log; then \
+		echo "PASS collapse proof: no pass after the first collapses ($(PROOF_COLLAPSE))"; \
+	else echo "FAIL collapse proof: not proved, see $(CHECKS)/proofs/collapse.log"; exit 1; fi
+
 # ALL
 checks:
-	@status=0; for check in check-scan check-xprop check-targets; do $(MAKE) -s $$check || status=1; done; \
+	@status=0; for check in check-scan check-xprop check-proofs check-targets; do $(MAKE) -s $$check || status=1; done; \
 	exit $$status
 
-.PHONY: check-scan check-xprop check-block-targets check-clock check-targets checks
+.PHONY: check-scan check-xprop check-proofs check-block-targets check-clock check-targets checks

@@ -36,6 +36,7 @@ function_checks() {
   for level in grf_eu grf_top; do
     step "$level.function" function_run "$level"
   done
+  step proofs make -s check-proofs
 }
 
 # PARTITION CHECKS
