@@ -111,6 +111,15 @@ partitions.
      - n/a
      - n/a
      - n/a
+   * - whole sign-off run of the third route
+     - ``grf_top``
+     - final (GDS)
+     - +283.9 (sign-off, partitions by their views)
+     - 0
+     - -8.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off checker)
+     - 115,666 with fill
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -133,3 +142,4 @@ Records:
 - Flat timing across the hierarchy
 - Second route of both levels: bank gap, per-EU relays and decap fill
 - Third top route and the whole sign-off runs
+- Whole sign-off run of the top
