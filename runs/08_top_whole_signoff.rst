@@ -133,3 +133,52 @@ A clean clone of commit ``ccd2675`` (this run's inputs with the new bench and
 the collapse proof) passed all fourteen CI steps in 34 minutes (``ci: 14
 passed, 0 failed``), and rebuilt both levels' DEFs, routed netlists, the
 partition's views and the top's synthesized netlist byte for byte.
+
+Next layout
+-----------
+
+Three of the misses have causes in the top's own flow, and a next top layout
+with fixes for them is built on the branch ``next-layout`` (commits
+``4fe53ee`` and ``c646e0f``), not on the main line, because it has had no
+whole run yet:
+
+- M8 straps every 6.4 um instead of 25.6 um. No signal uses M8. With each
+  partition counted at its 93.5 mW, the flow's grid analysis had put the
+  drop at the partitions at 1.58% and 1.92% with the old straps, against the
+  sign-off command's 2.78% and 2.66%, and at 0.73% with the new ones. The
+  final stage now counts each partition at the power in
+  ``runs/signoff.csv``.
+- Before global routing, the case analysis on ``scan_mode`` is lifted for a
+  design repair, which sizes the inverter up and buffers its loads.
+- The last routed repair holds 12 ps of hold margin instead of 0.
+
+``signoff run signoff/grf_top.toml --only slack,electrical,ir`` on that
+branch's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - This run (``8ff8459``)
+     - Next layout (``c646e0f``)
+   * - Setup, worst (SS)
+     - +10.2 ps
+     - +4.6 ps
+   * - Hold, worst (FF)
+     - -8.0 ps, 387 endpoints
+     - -3.4 ps, 16 endpoints (``eu2_disp_data[83]`` into
+       ``u_dispatch2.tail_q[83]``)
+   * - Hold (TT)
+     - -3.8 ps, 1 endpoint
+     - met
+   * - Slew (SS)
+     - 5 pins over, up to 352.5 ps
+     - none over, worst 312 ps
+   * - IR drop, VDD / VSS
+     - 2.78% / 2.66%
+     - 1.01% / 1.11%, worst at spine input buffers
+
+Its router reported no marker. The remaining hold misses are dispatch
+inputs, which the flow saw met by 11.7 ps, so the sign-off command times
+these port paths at FF some 15 ps less favourably than the flow does.
+That layout needs its whole run before it can replace this one.
