@@ -131,7 +131,9 @@ runs such a check once more on that error alone. A clean clone of commit
 ``0a5c21e`` then passed all thirteen CI steps in 41 minutes (``ci: 13 passed,
 0 failed``), and its DEFs, routed netlists, partition views and synthesized
 netlists equal the ones that this README's figures come from, byte for byte
-(the GDS files differ only in their time stamps).
+(the GDS files differ only in their time stamps). A clean clone of commit
+``ccd2675``, which adds the collapse proof as a fourteenth step, passed all
+fourteen in 34 minutes and rebuilt the same files byte for byte.
 
 Records:
 
