@@ -65,11 +65,16 @@ power is 603.0 mW, the six partitions at 93.5 mW each included. Every
 failure is on ``signoff/pending``:
 
 - Hold at FF, 8.0 ps short at 387 endpoints, and at TT 3.8 ps short at one,
-  in both modes. All are top input ports into registers that the tree clocks
-  about 50 ps after the register from which the input delays count
-  (``u_return.valid_q[5]`` at 417 ps against ``u_dispatch5.tail_q[65]`` at
-  365 ps at FF). The flow's own extraction found hold met by 0.2 ps, so its
-  repair stopped there.
+  in both modes. By the timer's table of endpoints at FF, 341 are the north
+  result inputs (``eu0_res_*`` and ``eu1_res_*``) into the pins of ``u_eu0``
+  and ``u_eu1``, timed against the partition's hold arcs; 25 are the outer
+  send and return relay registers into ``u_send``; 12 are dispatch inputs
+  into their dispatch registers; the other nine are single paths. The worst, ``ret_eu[0]`` into
+  ``u_return.valid_q[5]``, is a register that the tree clocks about 50 ps
+  after the register from which the input delays count (417 ps against
+  365 ps for ``u_dispatch5.tail_q[65]``). The record of the third route read
+  all misses as of this kind, from the worst path alone. The flow's own
+  extraction found hold met by 0.2 ps, so its repair stopped there.
 - Slew at SS, 5 pins up to 352.5 ps against 320 ps, on the net behind the
   ``scan_mode`` inverter (an INVx1 with four loads some 75 um apart). Both
   modes hold ``scan_mode`` constant, so no repair of the flow looked at it.
@@ -178,7 +183,9 @@ branch's layout:
      - 2.78% / 2.66%
      - 1.01% / 1.11%, worst at spine input buffers
 
-Its router reported no marker. The remaining hold misses are dispatch
-inputs, which the flow saw met by 11.7 ps, so the sign-off command times
-these port paths at FF some 15 ps less favourably than the flow does.
+Its router reported no marker. The remaining hold misses are input ports:
+eight dispatch inputs into their relay registers, six ``ret_data`` bits into
+``u_return.data_q`` and two north result inputs into ``u_eu0``. The flow saw
+hold met by 11.7 ps, so the sign-off command times these port paths at FF
+some 15 ps less favourably than the flow does.
 That layout needs its whole run before it can replace this one.
