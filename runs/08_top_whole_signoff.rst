@@ -88,6 +88,29 @@ The raw markers of the router's checker in the routing check's tiles (some
 400 over nine strips at each of two tile sizes) did not survive its
 filtering: ``rules`` reports 0 violations.
 
+Partition, second whole run
+---------------------------
+
+With the stale rows gone, the partition's whole run was repeated on the same
+layout after the top's, into a folder of its own
+(``signoff run signoff/grf_eu.toml -j 8 --record``). It took 69 minutes and
+wrote the same figures to ``runs/signoff.csv``:
+
+::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.007712 ns (at least 0), res_data[22] to res_data_q[22]$_DFF_P_/D;
+            57 of 30554 endpoints miss, by 0.1887 ns in all
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF OPEN grf_eu (not signed off): 27 passed; open: slack; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The top's check of levels reads the partition's run from its usual folder,
+which held the first run (FAIL) when the top ran. An OPEN run fails that
+check as well, so the row for it stays.
+
 Mutant survivors
 ----------------
 

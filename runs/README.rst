@@ -111,6 +111,15 @@ partitions.
      - n/a
      - n/a
      - n/a
+   * - second whole sign-off run (same layout)
+     - ``grf_eu``
+     - final (GDS)
+     - -7.7 (sign-off)
+     - -188.7 (sign-off)
+     - +6.8 (sign-off)
+     - 0
+     - 0 (sign-off checker)
+     - 12,350
    * - whole sign-off run of the third route
      - ``grf_top``
      - final (GDS)
