@@ -39,6 +39,7 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATF
 # SIMULATION AND EQUIVALENCE
 SIM = poppy
 EQUIV = eqcheck
+PROVER = yosys
 
 # $(call simulate,FILE_LIST,TOP,SEED,LOG) compiles and runs a four-state simulation.
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) > $(4) 2>&1
@@ -55,7 +56,15 @@ tool_versions:
 	@$(EQUIV) --version
 	@$(OPENROAD) -version
 	@$(KLAYOUT) -v
+	@$(PROVER) -V
 
 .PHONY: tool_versions
 
 include tools/eqcheck.mk
+
+# PROOFS
+# $(call prove_by_induction,DESIGN_FILES,TOP,PROPERTY_FILES,LOG) proves the properties of a design by temporal
+# induction in Yosys, clock gates as latches, and succeeds only when the induction closes within 12 steps.
+prove_by_induction = $(PROVER) -q -l $(4) -p 'read_slang --top $(2) -Irtl $(1) $(3); proc; flatten; opt -fast; \
+	clk2fflogic; opt_clean; sat -tempinduct -prove-asserts -set-assumes -maxsteps 12 -seq 1 -verify' > /dev/null 2>&1 \
+	&& grep -q 'Induction step proven: SUCCESS' $(4)
