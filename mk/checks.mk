@@ -103,14 +103,10 @@ PROOF_COLLAPSE ?= tests/proofs/grf_eu_issue_collapse.sv
 PROOF_COLLAPSE_RTL = rtl/grf_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/grf_clock_gate.sv rtl/grf_eu_span.sv \
 	rtl/grf_eu_pass_window.sv rtl/grf_eu_issue.sv
 
-proof_collapse_script = read_slang --top grf_eu_issue -Irtl $(PROOF_COLLAPSE_RTL) $(PROOF_COLLAPSE); proc; flatten; \
-	opt -fast; clk2fflogic; opt_clean; sat -tempinduct -prove-asserts -set-assumes -maxsteps 12 -seq 1 -verify
-
 check-proofs:
 	@mkdir -p $(CHECKS)/proofs
-	@if yosys -q -l $(CHECKS)/proofs/collapse.log -p '$(proof_collapse_script)' > /dev/null 2>&1 \
-		&& grep -q 'Induction step proven: SUCCESS' $(CHECKS)/proofs/collapse.log; then \
-		echo "PASS collapse proof: no pass after the first collapses ($(PROOF_COLLAPSE))"; \
+	@if $(call prove_by_induction,$(PROOF_COLLAPSE_RTL),grf_eu_issue,$(PROOF_COLLAPSE),$(CHECKS)/proofs/collapse.log); \
+	then echo "PASS collapse proof: no pass after the first collapses ($(PROOF_COLLAPSE))"; \
 	else echo "FAIL collapse proof: not proved, see $(CHECKS)/proofs/collapse.log"; exit 1; fi
 
 # ALL
