@@ -142,7 +142,10 @@ runs such a check once more on that error alone. A clean clone of commit
 netlists equal the ones that this README's figures come from, byte for byte
 (the GDS files differ only in their time stamps). A clean clone of commit
 ``ccd2675``, which adds the collapse proof as a fourteenth step, passed all
-fourteen in 34 minutes and rebuilt the same files byte for byte.
+fourteen in 34 minutes and rebuilt the same files byte for byte. So did a
+clean clone of commit ``c728ee6``, which calls the prover through the tools'
+make include, in 24 minutes (``ci: 14 passed, 0 failed``), with the final
+netlists equal as well.
 
 Records:
 
