@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_throughput_pct" # FIGURE throughput_pct of the sustained workload
 min = 100
+
+[[goal]]
+figure = "die_area_um2"         # outline at 54% starting utilization (188.8 x 230.0 um at RTL freeze)
+max = 43650

@@ -83,3 +83,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_pct" # FIGURE throughput_pct of the sustained workload
 min = 100
+
+[[goal]]
+figure = "die_area_um2"         # six partitions in one row, spine to the south (1169 x 332.6 um at RTL freeze)
+max = 390800
