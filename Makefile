@@ -29,6 +29,8 @@ include mk/docs.mk
 include mk/checks.mk
 include mk/signoff.mk
 include models/model.mk
+include mk/rev2.mk
+include mk/handoff.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
