@@ -24,6 +24,14 @@ layout = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 OPENROAD = openroad
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -gui $(1)
 
+# EXTRACTION AND CORNER TIMING
+# $(call open_layout,SCRIPT,LOG) runs an OpenROAD Tcl script in the open openroad, which extracts and times
+# a stage as sign-off does. On the same layout laypnr's extract_parasitics read the res_data inputs of the
+# partition 3.6 ps slower than sign-off, and the SDC helper's at_mean_arrival, which falls back to public
+# commands in laypnr, picked another reference register for the port delays (opnd_valid -8.3 ps against
+# +0.2 ps on sign-off's parasitics). openroad gave sign-off's figures to the tenth of a ps.
+open_layout = $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
 # STREAM
 # $(call stream,TOP,DEF,LEFS,GDS,EMPTY_CELLS,OUT,LOG) merges a DEF with the layouts of its cells in KLayout,
 # through the open flow's merge script and the platform's layer map. The technology file is made beside the
