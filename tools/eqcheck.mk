@@ -2,7 +2,7 @@
 # make grf_eu-equivalence proves the last layout netlist of a level equal to its RTL. STAGE=4_cts on the command
 # line names another stage, EQCHECK_NETLIST=FILE another netlist.
 EQCHECK = build/eqcheck
-EQCHECK_STAGES = 3_place 4_cts 5_route 6_final
+EQCHECK_STAGES = 3_place 4_cts 5_route 6_final 7_eco
 EQCHECK_THREADS = 4
 EQCHECK_BUDGET_S = 1800
 
