@@ -103,32 +103,29 @@ EU_FINAL_INPUTS = $(EU)/5_route.odb constraints/grf_eu.func.sdc flow/common.tcl 
 $(EU)/6_final.stamp: FORCE $(EU)/5_route.odb
 	$(call write_stamp,$(EU_FINAL_INPUTS))
 
-$(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.spef &: $(EU)/6_final.stamp
+$(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.v &: $(EU)/6_final.stamp
 	$(call layout,flow/grf_eu/final.tcl,$(EU)/6_final.log)
 
+# ECO on the routed partition, with its own extraction (flow/grf_eu/eco.tcl).
+EU_ECO_INPUTS = $(EU)/6_final.odb $(EU)/6_final.spef constraints/grf_eu.func.sdc flow/common.tcl \
+	flow/grf_eu/setup.tcl flow/mend.tcl flow/grf_eu/eco.tcl
+
+$(EU)/7_eco.stamp: FORCE $(EU)/6_final.odb $(EU)/6_final.spef $(EU)/6_final_corner_timing.rpt
+	$(call write_stamp,$(EU_ECO_INPUTS) $(EU)/6_final_corner_timing.rpt)
+
+$(EU)/7_eco.odb $(EU)/7_eco.def $(EU)/7_eco.v &: $(EU)/7_eco.stamp
+	$(call layout,flow/grf_eu/eco.tcl,$(EU)/7_eco.log)
+
 # The SRAMs have no layout, so their cells stay empty in the stream.
-$(EU)/6_final.gds: $(EU)/6_final.def
-	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(EU)/6_final_gds.log)
+$(EU)/7_eco.gds: $(EU)/7_eco.def
+	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(EU)/7_eco_gds.log)
 
 # RESULT CHECK
-# make grf_eu-result judges a level's final layout (flow/checks.tcl) and fails on what signoff/pending does not
-# hold. The report is build/LEVEL/6_final_checks.rpt.
-%-result: build/%/6_final.odb
-	$(call layout,flow/$*/result.tcl,build/$*/6_final_checks.log) || { tail -3 build/$*/6_final_checks.log; exit 1; }
-	cat build/$*/6_final_checks.rpt
-
-# ECO ROUND
-# make grf_eu-eco repairs the final layout against the parasitics of the sign-off run in ECO_FROM (by
-# default the level's own), routes the changes and writes the final stage again; make grf_eu-final then
-# streams it anew.
-define eco_rules
-$(1)-eco: build/$(1)/6_final.odb
-	ECO_FROM=$$(or $$(ECO_FROM),build/signoff/$(1)) $$(call layout,flow/$(1)/eco.tcl,build/$(1)/7_eco.log)
-
-.PHONY: $(1)-eco
-endef
-
-$(foreach level,grf_eu grf_top,$(eval $(call eco_rules,$(level))))
+# make grf_eu-result judges a level's last layout, the ECO stage (flow/checks.tcl), and fails on what
+# signoff/pending does not hold. The report is build/LEVEL/7_eco_checks.rpt.
+%-result: build/%/7_eco.odb build/%/7_eco.spef
+	STAGE=7_eco $(call layout,flow/$*/result.tcl,build/$*/7_eco_checks.log) || { tail -3 build/$*/7_eco_checks.log; exit 1; }
+	cat build/$*/7_eco_checks.rpt
 
 # Gather units at synthesis only: make grf_eu-trial GATHER_UNITS=3
 GATHER_UNITS ?= 2
@@ -143,10 +140,11 @@ $(EU_TRIAL)/synth.v: $(EU_TRIAL)/synth.stamp
 # Views of the block for the top: an abstract LEF and a Liberty model for each corner, each corner in a
 # session of its own, from the stage that EU_VIEWS names. Views of the routed block come from its extracted
 # wires and propagated clock (flow/grf_eu/final.tcl), those of a placement from estimates (abstract.tcl).
-EU_VIEWS ?= 6_final
-EU_VIEW_SCRIPT = $(if $(filter 6_final,$(EU_VIEWS)),flow/grf_eu/final.tcl,flow/grf_eu/abstract.tcl)
+EU_VIEWS ?= 7_eco
+routed_stages = 6_final 7_eco
+EU_VIEW_SCRIPT = $(if $(filter $(routed_stages),$(EU_VIEWS)),flow/grf_eu/final.tcl,flow/grf_eu/abstract.tcl)
 EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abstract/grf_eu_TT.lib \
-	$(EU)/abstract/grf_eu_FF.lib $(if $(filter 6_final,$(EU_VIEWS)),$(EU)/abstract/grf_eu_SS.clock)
+	$(EU)/abstract/grf_eu_FF.lib $(if $(filter $(routed_stages),$(EU_VIEWS)),$(EU)/abstract/grf_eu_SS.clock)
 
 $(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
 	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl \
@@ -165,7 +163,7 @@ grf_eu-floorplan: $(EU)/2_floorplan.odb
 grf_eu-place: $(EU)/3_place.odb
 grf_eu-cts: $(EU)/4_cts.odb
 grf_eu-route: $(EU)/5_route.odb
-grf_eu-final: $(EU)/6_final.odb $(EU)/6_final.gds
+grf_eu-final: $(EU)/7_eco.odb $(EU)/7_eco.gds
 grf_eu-views: $(EU_VIEW_FILES)
 grf_eu-trial: $(EU_TRIAL)/synth.v
 	grep -E "^(cells|registers|area|worst slack)" $(EU_TRIAL)/synth_results.rpt
@@ -227,21 +225,67 @@ TOP_FINAL_INPUTS = $(TOP)/5_route.odb $(EU_VIEW_FILES) constraints/grf_top.func.
 $(TOP)/6_final.stamp: FORCE $(TOP)/5_route.odb
 	$(call write_stamp,$(TOP_FINAL_INPUTS))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.stamp
 	$(call layout,flow/grf_top/final.tcl,$(TOP)/6_final.log)
 
+TOP_ECO_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.spef $(EU_VIEW_FILES) constraints/grf_top.func.sdc \
+	flow/common.tcl flow/grf_top/setup.tcl flow/mend.tcl flow/grf_top/eco.tcl
+
+$(TOP)/7_eco.stamp: FORCE $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final_corner_timing.rpt
+	$(call write_stamp,$(TOP_ECO_INPUTS) $(TOP)/6_final_corner_timing.rpt)
+
+$(TOP)/7_eco.odb $(TOP)/7_eco.def $(TOP)/7_eco.v &: $(TOP)/7_eco.stamp
+	$(call layout,flow/grf_top/eco.tcl,$(TOP)/7_eco.log)
+
 # The partition's cells come from its own stream, which holds its standard cells too.
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(EU)/6_final.gds
-	$(call stream,grf_top,$<,$(CELL_LEFS) $(EU)/abstract/grf_eu.lef,$(CELL_GDS) $(EU)/6_final.gds,fakeram.*,$@,$(TOP)/6_final_gds.log)
+$(TOP)/7_eco.gds: $(TOP)/7_eco.def $(EU)/7_eco.gds
+	$(call stream,grf_top,$<,$(CELL_LEFS) $(EU)/abstract/grf_eu.lef,$(CELL_GDS) $(EU)/7_eco.gds,fakeram.*,$@,$(TOP)/7_eco_gds.log)
 
 grf_top-synth: $(TOP)/1_synth.v
 grf_top-floorplan: $(TOP)/2_floorplan.odb
 grf_top-place: $(TOP)/3_place.odb
 grf_top-cts: $(TOP)/4_cts.odb
 grf_top-route: $(TOP)/5_route.odb
-grf_top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+grf_top-final: $(TOP)/7_eco.odb $(TOP)/7_eco.gds
 
 .PHONY: grf_top-synth grf_top-floorplan grf_top-place grf_top-cts grf_top-route grf_top-final
+
+# EXTRACTION AND CORNER TIMING
+# The final and ECO stages of each level are extracted and timed as sign-off does it: one session for each
+# mode and corner (flow/corner_timing.tcl). Each report gives WNS, TNS and the endpoints under the listing
+# margins, which the ECO stage mends; LEVEL/STAGE_corner_timing.rpt gathers the figures.
+TIMED_MODES = func shift
+TIMED_CORNERS = SS TT FF
+
+define corner_timing_rules
+build/$(1)/$(2).spef: build/$(1)/$(2).def
+	LEVEL=$(1) STAGE=$(2) $$(call open_layout,flow/extract.tcl,build/$(1)/$(2)_extract.log)
+
+build/$(1)/$(2)_corner_timing.rpt: build/$(1)/$(2).spef flow/corner_timing.tcl constraints/$(1).func.sdc \
+		constraints/$(1).shift.sdc
+	@mkdir -p build/$(1)/$(2)_corner_timing
+	@status=0; \
+	for mode in $(TIMED_MODES); do \
+		for corner in $(TIMED_CORNERS); do \
+			LEVEL=$(1) STAGE=$(2) MODE=$$$$mode CORNER=$$$$corner OUT_DIR=build/$(1)/$(2)_corner_timing \
+				PNR_THREADS=2 $$(call open_layout,flow/corner_timing.tcl,build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.log) & \
+		done; \
+	done; \
+	wait; \
+	for mode in $(TIMED_MODES); do \
+		for corner in $(TIMED_CORNERS); do \
+			report=build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.rpt; \
+			[ -s $$$$report ] && grep -q '^hold_tns_ps' $$$$report || { echo "corner timing: $$$$report is missing"; status=1; }; \
+		done; \
+	done; \
+	[ $$$$status -eq 0 ] || exit 1; \
+	for report in build/$(1)/$(2)_corner_timing/*_??.rpt; do \
+		printf '%s %s\n' "$$$$(basename $$$$report .rpt)" "$$$$(grep -E '^(setup|hold)_(wns|tns)_ps' $$$$report | tr '\n' ' ')"; \
+	done > $$@
+	@cat $$@
+endef
+
+$(foreach level,grf_eu grf_top,$(foreach stage,6_final 7_eco,$(eval $(call corner_timing_rules,$(level),$(stage)))))
 
 # TIMING
 # make grf_eu-timing STAGE=3_place writes the worst paths, WNS and TNS of both modes at the slow corner.

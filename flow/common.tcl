@@ -1,3 +1,5 @@
+source tools/layout_hooks.tcl
+
 # PLATFORM
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
@@ -88,6 +90,19 @@ proc release_repair_cells {} {
                 $group removeInst $inst
             }
         }
+    }
+}
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so every corner reads the same file, each by name.
+proc read_corner_parasitics {spef} {
+    global timing_corners
+    if {![info exists timing_corners]} {
+        read_spef $spef
+        return
+    }
+    foreach corner $timing_corners {
+        read_spef -corner $corner $spef
     }
 }
 

@@ -21,10 +21,10 @@ proc input_file {variable default} {
     return [readable [string map [list "{corner}" $corner] $path] $variable]
 }
 
-set top_netlist [input_file FLAT_TOP_NETLIST build/grf_top/6_final.v]
-set top_spef [input_file FLAT_TOP_SPEF build/grf_top/6_final.spef]
-set eu_netlist [input_file FLAT_EU_NETLIST build/grf_eu/6_final.v]
-set eu_spef [input_file FLAT_EU_SPEF build/grf_eu/6_final.spef]
+set top_netlist [input_file FLAT_TOP_NETLIST build/grf_top/7_eco.v]
+set top_spef [input_file FLAT_TOP_SPEF build/grf_top/7_eco.spef]
+set eu_netlist [input_file FLAT_EU_NETLIST build/grf_eu/7_eco.v]
+set eu_spef [input_file FLAT_EU_SPEF build/grf_eu/7_eco.spef]
 set sdc [readable constraints/grf_top.$mode.sdc SDC]
 
 # LIBRARIES

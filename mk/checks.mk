@@ -77,7 +77,7 @@ check-block-targets:
 # specification asks the top to balance its trunk against the partition's insertion delay but gives no figure,
 # so each partition's mean arrival is held within 30 ps of the top flops' mean, the spread that sign-off
 # allows the registers of port paths about their own mean.
-clock_stage = $(notdir $(basename $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,build/$(1)/$(stage).odb)))))
+clock_stage = $(notdir $(basename $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final 7_eco,build/$(1)/$(stage).odb)))))
 CLOCK_EU_STAGE ?= $(call clock_stage,grf_eu)
 CLOCK_TOP_STAGE ?= $(call clock_stage,grf_top)
 CLOCK_BALANCE_LIMIT_PS ?= 30

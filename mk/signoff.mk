@@ -12,7 +12,7 @@ signoff:
 	for level in grf_eu grf_top; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	$(MAKE) -s checks SCAN_STAGE=5_route || status=1; \
+	$(MAKE) -s checks SCAN_STAGE=7_eco || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
 

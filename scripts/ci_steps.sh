@@ -44,7 +44,7 @@ function_checks() {
 partition_checks() {
   step grf_eu.early signoff run signoff/grf_eu.toml --early build/grf_eu/3_place.def -j "$jobs" \
     --out "$out/grf_eu.early"
-  step grf_eu.equivalence make grf_eu-equivalence STAGE=5_route
+  step grf_eu.equivalence make grf_eu-equivalence STAGE=7_eco
 }
 
 # FLOW AT FULL SIZE
@@ -61,7 +61,7 @@ flow_checks() {
   step grf_top.floorplan_check make grf_top-check STAGE=3_place
   step grf_top.early signoff run signoff/grf_top.toml --early build/grf_top/3_place.def -j "$jobs" \
     --out "$out/grf_top.early"
-  step grf_top.equivalence make grf_top-equivalence STAGE=5_route
+  step grf_top.equivalence make grf_top-equivalence STAGE=7_eco
   wait
 }
 

@@ -7,8 +7,8 @@ patience = 8
 
 [files]
 synth = "build/grf_eu/1_synth.v"
-def = "build/grf_eu/6_final.def"
-gds = "build/grf_eu/6_final.gds"
+def = "build/grf_eu/7_eco.def"
+gds = "build/grf_eu/7_eco.gds"
 
 [[mode]]
 name = "func"

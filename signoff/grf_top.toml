@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/grf_top/1_synth.v"
-def = "build/grf_top/6_final.def"
-gds = "build/grf_top/6_final.gds"
+def = "build/grf_top/7_eco.def"
+gds = "build/grf_top/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -319,7 +319,7 @@ reason = "the counter address holds while the request is high, and the core side
 [[macro]]
 name = "grf_eu"
 lef = "build/grf_eu/abstract/grf_eu.lef"
-gds = "build/grf_eu/6_final.gds"
+gds = "build/grf_eu/7_eco.gds"
 lib = { slow = "build/grf_eu/abstract/grf_eu_SS.lib", typical = "build/grf_eu/abstract/grf_eu_TT.lib", fast = "build/grf_eu/abstract/grf_eu_FF.lib" }
 
 [[macro]]

@@ -23,7 +23,7 @@ repair_design -max_wire_length 100
 # port paths within 30 ps of it. A slew of 70 ps at the slow corner stays under sign-off's 60 ps at the
 # typical one.
 set sram_clocks [detach_macro_clocks $sram clk]
-clock_tree_synthesis -max_skew 30 -max_slew 70
+build_clock_tree 30 70
 estimate_parasitics -placement
 
 # The SRAMs are clocked 10 ps ahead of the registers, which eases their 50 ps of hold a little and gives
@@ -43,11 +43,11 @@ estimate_parasitics -placement
 # 20 ps short. Hold then takes the delay cells too, which the other steps leave alone, because each input
 # port needs some 50 ps against the tree's derates and every SRAM input 50 ps of its own. The hold margin
 # covers the routed wires and the few ps that the partition loses when timed flat at the top.
-set_opt_config -area_per_period 10
+allow_setup_area 10
 repair_design
-set_effort high
+set_repair_effort high
 repair_timing -setup
-set_effort normal
+set_repair_effort normal
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5
 restrict_cells

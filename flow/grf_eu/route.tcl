@@ -7,7 +7,7 @@ read_flow_constraints constraints/grf_eu.func.sdc
 set_wire_values
 restrict_cells
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # GLOBAL ROUTE
 # A quarter of each layer is kept back for the detailed router, as the platform does. The route stops the
@@ -43,9 +43,9 @@ check_antennas -report_file $build/5_route_antenna.rpt
 # All gains are taken, which also lets the repair move the clock of a late port register: with two plain
 # rounds the register of opnd_valid stayed 65 ps behind the mean arrival and 15 ps short.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 4 -all_gains -hold_margin 3
+repair_routed 4 3 1
 restrict_cells
-extract_parasitics -for_timing
+extract_routed_wires
 report_stage_timing $build/5_route_timing.rpt
 utilization_report $build/5_route_utilization.rpt
 save_stage $build 5_route

@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 # delay that the 5% derate takes from every path. Unbounded, it drove the western branches through nets of
 # 250 to 400 um, whose extracted delay put those flops 100 ps late once routed. A buffer every 120 um at
 # most keeps the partitions' flops within 20 ps of the top's after routing.
-clock_tree_synthesis -max_skew 30 -max_slew 70 -distance_between_buffers 120 -root_buf BUFx24_ASAP7_75t_L \
+build_clock_tree 30 70 -distance_between_buffers 120 -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 release_repair_cells
 detailed_placement
@@ -44,7 +44,7 @@ report_stage_timing $build/4_cts_tree_timing.rpt
 # registers that they serve, so they keep the region of their register and are placed after. Some 1,900
 # input-port registers need 50 to 75 ps of hold each against the derates of a 700 ps tree, which passes the
 # repair's usual cap on buffers.
-set_opt_config -area_per_period 10
+allow_setup_area 10
 repair_design
 repair_timing -setup
 release_repair_cells

@@ -5,7 +5,6 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_flow_constraints constraints/grf_top.func.sdc
 set_wire_values
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 # FILL
 # Decap cells take the wide gaps, which cuts the fill instances that sign-off reads five- to ninefold.
@@ -15,21 +14,26 @@ filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 global_connect
 check_placement
 
-# Extraction drops the router's patches, so the database and the DEF are written first.
 utilization_report $build/6_final_utilization.rpt
 save_stage $build 6_final
-
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-report_stage_timing $build/6_final_timing.rpt
 
 # IR DROP
 # An estimate at the slow corner, fed at the bumps that the sign-off configuration lists. The platform
 # gives M8 and M9 no resistance, which the analysis refuses, so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The partitions' models carry no power, so each counts with the power of its own sign-off run.
+set record [open runs/signoff.csv]
+if {![regexp -line {^grf_eu,power_mw,([0-9.eE+-]+)$} [read $record] -> partition_mw]} {
+    error "final: no grf_eu power_mw in runs/signoff.csv"
+}
+close $record
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw / 1000.0}] -corner SS
+    }
+}
 set toml [open signoff/grf_top.toml]
 set text [read $toml]
 close $toml

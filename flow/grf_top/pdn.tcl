@@ -6,13 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # The spine and the north strip get rails on M1 and M2 with M5 and M6 straps, as in the partition. M7 runs
 # over the whole die and drops onto the partitions' M6 pins; M8 and M9 form the mesh under the bumps.
+# Each partition draws about 150 mA through the top's grid. With M8 every 25.6 um sign-off found 2.8% of
+# drop inside the partitions; no signal uses M8, so its straps stand every 6.4 um, half of the layer.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.6 -offset 6.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 6.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.6 -offset 6.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -7,7 +7,15 @@ read_flow_constraints constraints/grf_top.func.sdc
 set_wire_values
 restrict_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
+
+# TEST MODE NETS
+# Both modes hold scan_mode constant, so no repair sees the nets behind it, yet sign-off limits their slew.
+# Without the constant, repair sizes the inverter that fans scan_mode out to the reset synchronizers.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
 
 # GLOBAL ROUTE
 # The spine carries the dispatch, return, send and fabric buses side by side, and with the platform's
@@ -28,7 +36,7 @@ report_stage_timing $build/5_route_global_timing.rpt
 # DETAILED ROUTE
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $build/5_route_antenna.rpt
-extract_parasitics -for_timing
+extract_routed_wires
 report_stage_timing $build/5_route_detailed_timing.rpt
 save_stage $build 5_route_detailed
 
@@ -36,9 +44,9 @@ save_stage $build 5_route_detailed
 # The repair also moves the clocks of late registers, which puts the top's flops later than the tree
 # left them.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 6 -all_gains -hold_margin 0
+repair_routed 6 0 1
 restrict_cells
-extract_parasitics -for_timing
+extract_routed_wires
 
 # PARTITION CLOCK PINS
 # On the routed wires a partition's flops can lie up to 40 ps ahead of the top's. Each such pin gets delay
@@ -69,9 +77,9 @@ global_route -end_incremental
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 2 -hold_margin 0
+repair_routed 2 8
 restrict_cells
-extract_parasitics -for_timing
+extract_routed_wires
 report_stage_timing $build/5_route_timing.rpt
 utilization_report $build/5_route_utilization.rpt
 save_stage $build 5_route

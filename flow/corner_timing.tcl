@@ -1,0 +1,38 @@
+source flow/common.tcl
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+# One mode at one corner (CORNER) a session, from the stage's DEF and extraction, as sign-off times them.
+# The port delays count from the register that the SDC's helper finds nearest the mean clock arrival, and
+# only a session of this kind picks the register that sign-off picks.
+source flow/$level/setup.tcl
+read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/$stage.def"}]
+read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/$stage.spef"}]
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+
+# ENDPOINTS UNDER THE MARGINS
+# Each line names a check, an endpoint and its slack in ps; the ECO stage reads them.
+set setup_list [expr {[info exists ::env(SETUP_LIST_PS)] ? $::env(SETUP_LIST_PS) : 10}]
+set hold_list [expr {[info exists ::env(HOLD_LIST_PS)] ? $::env(HOLD_LIST_PS) : 12}]
+set file [open $out_dir/${mode}_$corner.rpt w]
+puts $file "stage $stage"
+puts $file [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $file [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $file [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $file [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+foreach {check side limit} [list setup max $setup_list hold min $hold_list] {
+    set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $limit]
+    foreach end $ends {
+        puts $file [format "%s %s %.1f" $check [get_full_name [get_property $end endpoint]] \
+            [get_property $end slack]]
+    }
+}
+close $file
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out_dir/${mode}_${corner}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $out_dir/${mode}_${corner}_paths.rpt
