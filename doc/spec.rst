@@ -454,11 +454,14 @@ Sizes and margins
   with 5 mW for each SRAM (an estimate).
 - Vt: LVT throughout, SLVT only where repair needs it, at most 28% of cells.
 - Cells: about 68,000 synthesized per partition with two gather units (three
-  give 76,500) and 19,000 in the top alone. As placed that is about 500,000
+  give 76,500) and 19,000 in the top alone. As placed that is about 520,000
   for the whole block, against the 280,000 first planned. Every register is a
   flop with an inverted output and an inverter, and the buffers of the queue,
   windows, operands, results, returns and sends come to about 14,000 bits per
-  EU. The planned size is corrected rather than the function.
+  EU. The planned size is corrected to about 520,000 cells as placed (tap
+  cells and fill left out) rather than the function, and a placement must
+  stay within 10% of it (468,000 to 572,000): more means logic or buffering
+  that the plan doesn't hold, fewer means logic that synthesis removed.
 - Clock balance across the levels: the top's trunk is balanced so that the
   mean clock arrival at each partition's flops lies within 30 ps of the mean
   arrival at the top's own flops (5% of the period is 42 ps, and the port

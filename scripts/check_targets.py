@@ -11,6 +11,7 @@ UTILIZATION_TOLERANCE_PCT = 0.5
 CHANNEL_LIMIT_UM = 10.0
 PLANNED_CELLS = 280_000
 CORRECTED_PLAN_CELLS = 520_000
+PLAN_TOLERANCE_PCT = 10.0
 EU_COPIES = 6
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -136,9 +137,11 @@ def check_cell_count(eu_components, top_components, macros):
     eu_cells = len(standard_cells(eu_components, macros))
     top_cells = len(standard_cells(top_components, macros))
     total = EU_COPIES * eu_cells + top_cells
-    verdict(total <= PLANNED_CELLS, f"cells as placed, whole block: {total:,} ({EU_COPIES} x {eu_cells:,} + "
-            f"{top_cells:,}, tap cells left out), planned {PLANNED_CELLS:,}, plan corrected to about "
-            f"{CORRECTED_PLAN_CELLS:,}")
+    low = CORRECTED_PLAN_CELLS * (1 - PLAN_TOLERANCE_PCT / 100)
+    high = CORRECTED_PLAN_CELLS * (1 + PLAN_TOLERANCE_PCT / 100)
+    verdict(low <= total <= high, f"cells as placed, whole block: {total:,} ({EU_COPIES} x {eu_cells:,} + "
+            f"{top_cells:,}, tap cells left out), plan corrected to {CORRECTED_PLAN_CELLS:,} "
+            f"(within {PLAN_TOLERANCE_PCT:.0f}%: {low:,.0f} to {high:,.0f}; first planned {PLANNED_CELLS:,})")
 
 
 def main():
