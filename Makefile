@@ -123,7 +123,7 @@ $(EU)/7_eco.gds: $(EU)/7_eco.def
 # RESULT CHECK
 # make grf_eu-result judges a level's last layout, the ECO stage (flow/checks.tcl), and fails on what
 # signoff/pending does not hold. The report is build/LEVEL/7_eco_checks.rpt.
-%-result: build/%/7_eco.odb build/%/7_eco.spef
+%-result: build/%/7_eco.odb build/%/7_eco.spef build/%/7_eco_corner_timing.rpt
 	STAGE=7_eco $(call layout,flow/$*/result.tcl,build/$*/7_eco_checks.log) || { tail -3 build/$*/7_eco_checks.log; exit 1; }
 	cat build/$*/7_eco_checks.rpt
 

@@ -54,18 +54,27 @@ proc layout_checks::listed {keys level checks} {
 }
 
 # TIMING
-proc layout_checks::negative_slacks {mode} {
-    global timing_corners
+# Worst setup and hold slack of every mode and corner, from the corner timing of the stage, which times
+# the layout as sign-off does (flow/corner_timing.tcl). A missing report or figure fails the class.
+proc layout_checks::negative_slacks {dir} {
     set negative {}
-    foreach corner $timing_corners {
-        foreach {check min_max} {setup -max hold -min} {
-            set slack [worst_slack $min_max -scene $corner]
-            if {![string is double -strict $slack]} {
-                error "no $check slack at $corner in $mode mode"
+    foreach mode {func shift} {
+        foreach corner {SS TT FF} {
+            set file $dir/${mode}_$corner.rpt
+            if {![file readable $file]} {
+                error "no corner timing report $file"
             }
-            puts [format "checks: %s %s %s worst slack %.1f ps" $mode $corner $check $slack]
-            if {$slack < 0} {
-                lappend negative [format "%s %s %s %.1f ps" $mode $corner $check $slack]
+            set handle [open $file]
+            set text [read $handle]
+            close $handle
+            foreach check {setup hold} {
+                if {![regexp -line "^${check}_wns_ps (-?\\d+(?:\\.\\d+)?)\$" $text -> slack]} {
+                    error "no $check slack in $file"
+                }
+                puts [format "checks: %s %s %s worst slack %.1f ps" $mode $corner $check $slack]
+                if {$slack < 0} {
+                    lappend negative [format "%s %s %s %.1f ps" $mode $corner $check $slack]
+                }
             }
         }
     }
@@ -320,16 +329,12 @@ proc layout_checks::router_markers {file} {
 }
 
 # LEVEL RESULT
-proc check_layout_result {level report {drc_report ""} {pending signoff/pending}} {
-    global build
+proc check_layout_result {level report timing_dir drc_report {pending signoff/pending}} {
     set layout_checks::faults {}
     set layout_checks::failures {}
-    if {$drc_report eq "" && [info exists build]} {
-        set drc_report $build/5_route_drc.rpt
-    }
 
-    # Func mode as the stage left it
-    layout_checks::record negative_slack {layout_checks::negative_slacks func}
+    # Every mode and corner
+    layout_checks::record negative_slack [list layout_checks::negative_slacks $timing_dir]
 
     # DATABASE
     layout_checks::record illegal_macros {layout_checks::illegal_macros}
@@ -343,10 +348,8 @@ proc check_layout_result {level report {drc_report ""} {pending signoff/pending}
     # reads it. The port budgets follow the clock arrival at read time, so they then rest on the extracted
     # wires and can move the slack by a few ps against the stage's timing report.
     if {[layout_checks::record unmatched_constraints {layout_checks::read_counted constraints/$level.shift.sdc}]} {
-        layout_checks::record negative_slack {layout_checks::negative_slacks shift}
         layout_checks::record unconstrained_endpoints {layout_checks::unconstrained_endpoints shift}
     } else {
-        dict lappend layout_checks::failures negative_slack "shift mode not loaded"
         dict lappend layout_checks::failures unconstrained_endpoints "shift mode not loaded"
     }
     if {[layout_checks::record unmatched_constraints {layout_checks::read_counted constraints/$level.func.sdc}]} {

@@ -9,4 +9,4 @@ set_wire_values
 read_corner_parasitics $build/$stage.spef
 
 source flow/checks.tcl
-check_layout_result grf_top $build/${stage}_checks.rpt
+check_layout_result grf_top $build/${stage}_checks.rpt $build/${stage}_corner_timing $build/${stage}_drc.rpt
