@@ -31,6 +31,8 @@ picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -gui $(1)
 # commands in laypnr, picked another reference register for the port delays (opnd_valid -8.3 ps against
 # +0.2 ps on sign-off's parasitics). openroad gave sign-off's figures to the tenth of a ps.
 open_layout = $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+# Six corner timing sessions run side by side, on two threads each.
+open_layout_threads = $(OPENROAD) -exit -no_splash -threads 2 $(1) > $(2) 2>&1
 
 # STREAM
 # $(call stream,TOP,DEF,LEFS,GDS,EMPTY_CELLS,OUT,LOG) merges a DEF with the layouts of its cells in KLayout,
