@@ -261,7 +261,6 @@ define corner_timing_rules
 build/$(1)/$(2).spef: build/$(1)/$(2).def
 	LEVEL=$(1) STAGE=$(2) $$(call open_layout,flow/extract.tcl,build/$(1)/$(2)_extract.log)
 
-build/$(1)/$(2)_corner_timing.rpt: PNR_THREADS = 2
 build/$(1)/$(2)_corner_timing.rpt: build/$(1)/$(2).spef flow/corner_timing.tcl constraints/$(1).func.sdc \
 		constraints/$(1).shift.sdc
 	@mkdir -p build/$(1)/$(2)_corner_timing
@@ -269,7 +268,7 @@ build/$(1)/$(2)_corner_timing.rpt: build/$(1)/$(2).spef flow/corner_timing.tcl c
 	for mode in $(TIMED_MODES); do \
 		for corner in $(TIMED_CORNERS); do \
 			LEVEL=$(1) STAGE=$(2) MODE=$$$$mode CORNER=$$$$corner OUT_DIR=build/$(1)/$(2)_corner_timing \
-				$$(call open_layout,flow/corner_timing.tcl,build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.log) & \
+				$$(call open_layout_threads,flow/corner_timing.tcl,build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.log) & \
 		done; \
 	done; \
 	wait; \
