@@ -129,6 +129,15 @@ partitions.
      - 0
      - 0 (sign-off checker)
      - 115,666 with fill
+   * - ECO stage, corner timing as sign-off's
+     - ``grf_eu``
+     - ECO (GDS)
+     - +2.5 (corner timing), +2.5 (sign-off)
+     - 0
+     - +8.0 (FF, both)
+     - 0
+     - 0
+     - 12,348 (SIGNOFF PASS)
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -157,3 +166,5 @@ Records:
 - Second route of both levels: bank gap, per-EU relays and decap fill
 - Third top route and the whole sign-off runs
 - Whole sign-off run of the top
+- Flow timing against sign-off, and the ECO stage
+- Partition ECO and whole sign-off run
