@@ -44,7 +44,8 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATF
 	--output $(basename $(6)).lyt --lef-files $(3) --reference-dir $(dir $(2)) \
 	&& GDS_ALLOW_EMPTY='$(5)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(4)" \
 	-rd seal_file= -rd layer_map= -rd tech_file=$(basename $(6)).lyt -rd out_file=$(6) \
-	-r $(FLOW_HOME)/util/def2stream.py > $(7) 2>&1
+	-r $(FLOW_HOME)/util/def2stream.py > $(7) 2>&1 \
+	&& $(PYTHON) scripts/gds_without_dates.py $(6) $(6).undated >> $(7) 2>&1 && mv $(6).undated $(6)
 
 # SIMULATION AND EQUIVALENCE
 SIM = poppy
