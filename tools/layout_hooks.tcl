@@ -27,9 +27,9 @@ proc keep_repaired_logic {} {
 # REPAIR ON ROUTED WIRES
 # repair_routed_timing repairs setup and hold on extracted wires and routes its changes itself, in rounds;
 # with -all_gains it takes every gain, which can move the clock of a late register.
-proc repair_routed {rounds hold_margin {all_gains 0}} {
+proc repair_routed {rounds hold_margin {all_gains 0} {setup_margin 0}} {
     set gains [expr {$all_gains ? {-all_gains} : {}}]
-    repair_routed_timing -rounds $rounds -hold_margin $hold_margin {*}$gains
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -setup_margin $setup_margin {*}$gains
 }
 
 # EXTRACTION FOR TIMING
