@@ -25,6 +25,13 @@ puts $file [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $file [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $file [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $file [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+
+# The register that each clock's port delays count from, as the SDC's helper picked it here.
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        puts $file "reference [lindex [split $key ,] 0] [get_full_name $::clock_arrival::chosen($key)]"
+    }
+}
 foreach {check side limit} [list setup max $setup_list hold min $hold_list] {
     set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $limit]

@@ -9,7 +9,7 @@ proc listed_endpoints {check reports} {
         set lines [split [string trim [read $file]] \n]
         close $file
         foreach line $lines {
-            if {[regexp {^(stage|setup_|hold_)} $line] && ![regexp {^(setup|hold) \S+ -?[0-9.]+$} $line]} {
+            if {[regexp {^(stage|setup_|hold_|reference )} $line] && ![regexp {^(setup|hold) \S+ -?[0-9.]+$} $line]} {
                 continue
             }
             if {![regexp {^(setup|hold) (\S+) (-?[0-9.]+)$} $line -> kind endpoint slack]} {
@@ -172,4 +172,61 @@ proc place_changes {before} {
         }
     }
     puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
+}
+
+# The register that each clock's port delays count from in one corner's timing report, as a dict for the
+# SDC's port_reference_pins.
+proc reference_pins {report} {
+    set file [open $report]
+    set pins {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+            dict set pins $clock $pin
+        }
+    }
+    close $file
+    if {![dict size $pins]} {
+        error "eco: no reference register in $report"
+    }
+    return $pins
+}
+
+# Setup misses on repeated wires: each buffer on the path steps up a size while that gains slack at the
+# endpoint, until the endpoint has gained what sign-off's slack lacks of the margin.
+proc upsize_path_buffers {endpoints margin} {
+    set steps {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    dict for {endpoint slack} $endpoints {
+        if {$slack >= $margin} {
+            continue
+        }
+        set goal [expr {[pin_slack $endpoint max] + $margin - $slack}]
+        set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [get_property $pin direction] eq "output"
+                && [lsearch $steps [get_property $cell ref_name]] >= 0} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+        foreach cell $cells {
+            while {[pin_slack $endpoint max] < $goal} {
+                set before [get_property [get_cells $cell] ref_name]
+                set size [lsearch $steps $before]
+                if {$size == [llength $steps] - 1} {
+                    break
+                }
+                set slack_before [pin_slack $endpoint max]
+                replace_cell [get_cells $cell] [lindex $steps [expr {$size + 1}]]
+                if {[pin_slack $endpoint max] <= $slack_before} {
+                    replace_cell [get_cells $cell] $before
+                    break
+                }
+            }
+        }
+        set after [pin_slack $endpoint max]
+        puts [format "eco: setup %s %.1f ps listed, buffers sized, %s" $endpoint $slack \
+            [expr {$after >= $goal ? "mended" : [format "%.1f ps short" [expr {$goal - $after}]]}]]
+    }
 }
