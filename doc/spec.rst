@@ -429,6 +429,52 @@ Power uses M1 and M2 rails, M5 straps (also across the SRAMs' M4 pins) and
 M6 straps, which are the partition's supply pins. The top joins them from M7,
 M8 and M9.
 
+Revision 2
+^^^^^^^^^^
+
+In the second revision the execution-pipe row takes a strip along the whole
+north edge, so the partition keeps its width and becomes shorter. Its height
+is set by a starting utilization of 57%. The synthesized cells at their scan
+size (10,773 um2) and the SRAMs (12,449 um2) ask for a core 215.80 um tall
+across 188.784 um. We round down to 799 rows of 0.27 um (215.73 um, 57.02%)
+and keep the margins of 1.08 um at the north and south edges, so the
+partition is 217.89 um tall, 12.15 um less than the base.
+
+The bank stack of 188.5 um still fits, and leaves 27.23 um of the core for
+the two strips against 39.38 um in the base. Both strips give up the same
+share of their depth, about 31%. The stack then stands from 18.864 um to
+207.36 um, and its bottom stays on a multiple of 0.144 um as in the base, so
+the SRAM pins stay on the M2 and M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size (um)
+     - Base
+     - Revision 2
+   * - Partition
+     - 188.784 x 230.04
+     - 188.784 x 217.89
+   * - South strip (core edge to stack)
+     - 25.70
+     - 17.78
+   * - Bank stack
+     - 188.50
+     - 188.50
+   * - North strip (stack to core edge)
+     - 13.68
+     - 9.45
+   * - Top
+     - 1168.992 x 332.64
+     - 1168.992 x 320.49
+
+The netlist is the base's frozen one, and only repair buffers and sizes
+change. West, east and south pins keep their exact shapes and places. North
+pins keep their order and x positions and are 12.15 um lower. In the top each
+partition keeps its x and its south edge at 96.12 um, so the spine, the
+channels and the strip of top rows keep their sizes, and the top's north
+pins come down with the partitions.
+
 Sizes and margins
 -----------------
 
