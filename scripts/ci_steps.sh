@@ -40,11 +40,13 @@ function_checks() {
 }
 
 # PARTITION CHECKS
-# Early sign-off on the placement and equivalence of the routed netlist, beside the top's flow.
+# Early sign-off on the placement, equivalence of the routed netlist and the second revision's partition,
+# beside the top's flow.
 partition_checks() {
   step grf_eu.early signoff run signoff/grf_eu.toml --early build/grf_eu/3_place.def -j "$jobs" \
     --out "$out/grf_eu.early"
   step grf_eu.equivalence make grf_eu-equivalence STAGE=7_eco
+  step rev2.grf_eu.flow make rev2-grf_eu-views
 }
 
 # FLOW AT FULL SIZE
@@ -63,6 +65,9 @@ flow_checks() {
     --out "$out/grf_top.early"
   step grf_top.equivalence make grf_top-equivalence STAGE=7_eco
   wait
+  step rev2.grf_top.floorplan make rev2-grf_top-floorplan
+  step pins make -s pins-compare PINS_STAGE=2_floorplan
+  step pin_cases make -s check-pins-cases
 }
 
 step lock signoff lock
