@@ -257,35 +257,39 @@ grf_top-final: $(TOP)/7_eco.odb $(TOP)/7_eco.gds
 TIMED_MODES = func shift
 TIMED_CORNERS = SS TT FF
 
+# $(call corner_timing_rules,LEVEL,STAGE,BUILD,SETUP) for the stage's files in BUILD/LEVEL.
 define corner_timing_rules
-build/$(1)/$(2).spef: build/$(1)/$(2).def
-	LEVEL=$(1) STAGE=$(2) $$(call open_layout,flow/extract.tcl,build/$(1)/$(2)_extract.log)
+$(3)/$(1)/$(2).spef: $(3)/$(1)/$(2).def
+	SETUP=$(4) LEVEL=$(1) STAGE=$(2) $$(call open_layout,flow/extract.tcl,$(3)/$(1)/$(2)_extract.log)
 
-build/$(1)/$(2)_corner_timing.rpt: build/$(1)/$(2).spef flow/corner_timing.tcl constraints/$(1).func.sdc \
+$(3)/$(1)/$(2)_corner_timing.rpt: $(3)/$(1)/$(2).spef flow/corner_timing.tcl constraints/$(1).func.sdc \
 		constraints/$(1).shift.sdc
-	@mkdir -p build/$(1)/$(2)_corner_timing
+	@mkdir -p $(3)/$(1)/$(2)_corner_timing
 	@status=0; \
 	for mode in $(TIMED_MODES); do \
 		for corner in $(TIMED_CORNERS); do \
-			LEVEL=$(1) STAGE=$(2) MODE=$$$$mode CORNER=$$$$corner OUT_DIR=build/$(1)/$(2)_corner_timing \
-				$$(call open_layout_threads,flow/corner_timing.tcl,build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.log) & \
+			SETUP=$(4) LEVEL=$(1) STAGE=$(2) MODE=$$$$mode CORNER=$$$$corner OUT_DIR=$(3)/$(1)/$(2)_corner_timing \
+				$$(call open_layout_threads,flow/corner_timing.tcl,$(3)/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.log) & \
 		done; \
 	done; \
 	wait; \
 	for mode in $(TIMED_MODES); do \
 		for corner in $(TIMED_CORNERS); do \
-			report=build/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.rpt; \
+			report=$(3)/$(1)/$(2)_corner_timing/$$$${mode}_$$$$corner.rpt; \
 			[ -s $$$$report ] && grep -q '^hold_tns_ps' $$$$report || { echo "corner timing: $$$$report is missing"; status=1; }; \
 		done; \
 	done; \
 	[ $$$$status -eq 0 ] || exit 1; \
-	for report in build/$(1)/$(2)_corner_timing/*_??.rpt; do \
+	for report in $(3)/$(1)/$(2)_corner_timing/*_??.rpt; do \
 		printf '%s %s\n' "$$$$(basename $$$$report .rpt)" "$$$$(grep -E '^(setup|hold)_(wns|tns)_ps' $$$$report | tr '\n' ' ')"; \
 	done > $$@
 	@cat $$@
 endef
 
-$(foreach level,grf_eu grf_top,$(foreach stage,6_final 7_eco,$(eval $(call corner_timing_rules,$(level),$(stage)))))
+$(foreach level,grf_eu grf_top,$(foreach stage,6_final 7_eco,\
+	$(eval $(call corner_timing_rules,$(level),$(stage),build,flow/$(level)/setup.tcl))))
+$(foreach level,grf_eu grf_top,$(foreach stage,6_final 7_eco,\
+	$(eval $(call corner_timing_rules,$(level),$(stage),build/rev2,eco/$(level)/setup.tcl))))
 
 # TIMING
 # make grf_eu-timing STAGE=3_place writes the worst paths, WNS and TNS of both modes at the slow corner.

@@ -9,7 +9,7 @@ file mkdir $out_dir
 # One mode at one corner (CORNER) a session, from the stage's DEF and extraction, as sign-off times them.
 # The port delays count from the register that the SDC's helper finds nearest the mean clock arrival, and
 # only a session of this kind picks the register that sign-off picks.
-source flow/$level/setup.tcl
+source [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$level/setup.tcl"}]
 read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/$stage.def"}]
 read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/$stage.spef"}]
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
-source flow/$level/setup.tcl
+source [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$level/setup.tcl"}]
 
 # The stage's DEF, extracted as sign-off extracts it: the platform's via resistances on the cut layers, and
 # the one model of the platform's rules. ASAP7 has one set of rules, so every corner reads this file.

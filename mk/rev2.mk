@@ -44,32 +44,40 @@ $(REV2_EU)/6_final.stamp: FORCE $(REV2_EU)/5_route.odb
 	$(call write_stamp,$(REV2_EU)/5_route.odb constraints/grf_eu.func.sdc $(REV2_COMMON) \
 		eco/grf_eu/setup.tcl eco/grf_eu/final.tcl)
 
-$(REV2_EU)/6_final.odb $(REV2_EU)/6_final.def $(REV2_EU)/6_final.v $(REV2_EU)/6_final.spef &: \
-		$(REV2_EU)/6_final.stamp
+$(REV2_EU)/6_final.odb $(REV2_EU)/6_final.def $(REV2_EU)/6_final.v &: $(REV2_EU)/6_final.stamp
 	$(call layout,eco/grf_eu/final.tcl,$(REV2_EU)/6_final.log)
 
-$(REV2_EU)/6_final.gds: $(REV2_EU)/6_final.def
-	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(REV2_EU)/6_final_gds.log)
+# ECO on the routed partition against its corner timing, as in the base; the extraction and corner timing
+# rules of both stages stand in the Makefile.
+$(REV2_EU)/7_eco.stamp: FORCE $(REV2_EU)/6_final.odb $(REV2_EU)/6_final.spef $(REV2_EU)/6_final_corner_timing.rpt
+	$(call write_stamp,$(REV2_EU)/6_final.odb $(REV2_EU)/6_final.spef $(REV2_EU)/6_final_corner_timing.rpt \
+		constraints/grf_eu.func.sdc $(REV2_COMMON) flow/mend.tcl eco/grf_eu/setup.tcl eco/grf_eu/eco.tcl)
+
+$(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.def $(REV2_EU)/7_eco.v &: $(REV2_EU)/7_eco.stamp
+	$(call layout,eco/grf_eu/eco.tcl,$(REV2_EU)/7_eco.log)
+
+$(REV2_EU)/7_eco.gds: $(REV2_EU)/7_eco.def
+	$(call stream,grf_eu,$<,$(CELL_LEFS) $(SRAM_LEF),$(CELL_GDS),fakeram.*,$@,$(REV2_EU)/7_eco_gds.log)
 
 # Views of the routed partition for the revision's top, each corner in a session of its own.
 REV2_EU_VIEWS = $(REV2_EU)/abstract
 REV2_EU_VIEW_FILES = $(REV2_EU_VIEWS)/grf_eu.lef $(REV2_EU_VIEWS)/grf_eu_SS.lib $(REV2_EU_VIEWS)/grf_eu_TT.lib \
 	$(REV2_EU_VIEWS)/grf_eu_FF.lib $(REV2_EU_VIEWS)/grf_eu_SS.clock
 
-$(REV2_EU_VIEWS)/views.stamp: FORCE $(REV2_EU)/6_final.odb
-	$(call write_stamp,$(REV2_EU)/6_final.odb $(REV2_EU)/6_final.spef constraints/grf_eu.func.sdc \
+$(REV2_EU_VIEWS)/views.stamp: FORCE $(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.spef
+	$(call write_stamp,$(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.spef constraints/grf_eu.func.sdc \
 		$(REV2_COMMON) eco/grf_eu/setup.tcl eco/grf_eu/final.tcl)
 
 $(REV2_EU_VIEWS)/grf_eu.lef $(REV2_EU_VIEWS)/grf_eu_SS.clock: $(REV2_EU_VIEWS)/grf_eu_SS.lib
 
 $(REV2_EU_VIEWS)/grf_eu_%.lib: $(REV2_EU_VIEWS)/views.stamp
-	CORNER=$* VIEWS=1 $(call layout,eco/grf_eu/final.tcl,$(REV2_EU_VIEWS)/$*.log)
+	CORNER=$* STAGE=7_eco VIEWS=1 $(call layout,eco/grf_eu/final.tcl,$(REV2_EU_VIEWS)/$*.log)
 
 rev2-grf_eu-floorplan: $(REV2_EU)/2_floorplan.odb
 rev2-grf_eu-place: $(REV2_EU)/3_place.odb
 rev2-grf_eu-cts: $(REV2_EU)/4_cts.odb
 rev2-grf_eu-route: $(REV2_EU)/5_route.odb
-rev2-grf_eu-final: $(REV2_EU)/6_final.odb $(REV2_EU)/6_final.gds
+rev2-grf_eu-final: $(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.gds
 rev2-grf_eu-views: $(REV2_EU_VIEW_FILES)
 
 .PHONY: rev2-grf_eu-floorplan rev2-grf_eu-place rev2-grf_eu-cts rev2-grf_eu-route rev2-grf_eu-final \
@@ -112,19 +120,26 @@ $(REV2_TOP)/6_final.stamp: FORCE $(REV2_TOP)/5_route.odb
 		signoff/grf_top_rev2.toml runs/signoff.csv $(REV2_COMMON) eco/grf_top/setup.tcl \
 		eco/grf_top/final.tcl)
 
-$(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.def $(REV2_TOP)/6_final.v $(REV2_TOP)/6_final.spef &: \
-		$(REV2_TOP)/6_final.stamp
+$(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.def $(REV2_TOP)/6_final.v &: $(REV2_TOP)/6_final.stamp
 	$(call layout,eco/grf_top/final.tcl,$(REV2_TOP)/6_final.log)
 
+$(REV2_TOP)/7_eco.stamp: FORCE $(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.spef $(REV2_TOP)/6_final_corner_timing.rpt
+	$(call write_stamp,$(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.spef $(REV2_TOP)/6_final_corner_timing.rpt \
+		$(REV2_EU_VIEW_FILES) constraints/grf_top.func.sdc $(REV2_COMMON) flow/mend.tcl eco/grf_top/setup.tcl \
+		eco/grf_top/eco.tcl)
+
+$(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.def $(REV2_TOP)/7_eco.v &: $(REV2_TOP)/7_eco.stamp
+	$(call layout,eco/grf_top/eco.tcl,$(REV2_TOP)/7_eco.log)
+
 # The partition's cells come from the revision's own partition stream.
-$(REV2_TOP)/6_final.gds: $(REV2_TOP)/6_final.def $(REV2_EU)/6_final.gds
-	$(call stream,grf_top,$<,$(CELL_LEFS) $(REV2_EU_VIEWS)/grf_eu.lef,$(CELL_GDS) $(REV2_EU)/6_final.gds,fakeram.*,$@,$(REV2_TOP)/6_final_gds.log)
+$(REV2_TOP)/7_eco.gds: $(REV2_TOP)/7_eco.def $(REV2_EU)/7_eco.gds
+	$(call stream,grf_top,$<,$(CELL_LEFS) $(REV2_EU_VIEWS)/grf_eu.lef,$(CELL_GDS) $(REV2_EU)/7_eco.gds,fakeram.*,$@,$(REV2_TOP)/7_eco_gds.log)
 
 rev2-grf_top-floorplan: $(REV2_TOP)/2_floorplan.odb
 rev2-grf_top-place: $(REV2_TOP)/3_place.odb
 rev2-grf_top-cts: $(REV2_TOP)/4_cts.odb
 rev2-grf_top-route: $(REV2_TOP)/5_route.odb
-rev2-grf_top-final: $(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.gds
+rev2-grf_top-final: $(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.gds
 
 .PHONY: rev2-grf_top-floorplan rev2-grf_top-place rev2-grf_top-cts rev2-grf_top-route rev2-grf_top-final
 

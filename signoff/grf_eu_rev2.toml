@@ -7,8 +7,8 @@ patience = 8
 
 [files]
 synth = "build/grf_eu/1_synth.v"
-def = "build/rev2/grf_eu/6_final.def"
-gds = "build/rev2/grf_eu/6_final.gds"
+def = "build/rev2/grf_eu/7_eco.def"
+gds = "build/rev2/grf_eu/7_eco.gds"
 
 # The second revision lays out the base's netlist again in a shorter outline. Only sizes and buffers may
 # change, and the north pins come down with the edge, so their order is kept but not their shapes.

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/grf_top/1_synth.v"
-def = "build/rev2/grf_top/6_final.def"
-gds = "build/rev2/grf_top/6_final.gds"
+def = "build/rev2/grf_top/7_eco.def"
+gds = "build/rev2/grf_top/7_eco.gds"
 
 # The second revision lays out the base's netlist again with the shorter partition. Only sizes and buffers
 # may change, and the north pins come down with the edge, so their order is kept but not their shapes.
@@ -327,7 +327,7 @@ reason = "the counter address holds while the request is high, and the core side
 [[macro]]
 name = "grf_eu"
 lef = "build/rev2/grf_eu/abstract/grf_eu.lef"
-gds = "build/rev2/grf_eu/6_final.gds"
+gds = "build/rev2/grf_eu/7_eco.gds"
 lib = { slow = "build/rev2/grf_eu/abstract/grf_eu_SS.lib", typical = "build/rev2/grf_eu/abstract/grf_eu_TT.lib", fast = "build/rev2/grf_eu/abstract/grf_eu_FF.lib" }
 report = "build/signoff/grf_eu_rev2/report.json"
 

@@ -16,25 +16,15 @@ if {![info exists ::env(VIEWS)]} {
     global_connect
     check_placement
 
-    # Extraction drops the router's patches, so the database and the DEF are written first.
     utilization_report $build/6_final_utilization.rpt
     save_stage $build 6_final
-
-    # PARASITICS
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/6_final.spef
-    read_corner_parasitics $build/6_final.spef
-
-    # The port budgets' reference is taken on the extracted wires, as sign-off takes it.
-    read_flow_constraints constraints/grf_eu.func.sdc
-    report_stage_timing $build/6_final_timing.rpt
 
 } else {
     # VIEWS
     # One corner (CORNER) a session: with several corners loaded, the fast model takes the slow
     # clock-to-output.
     source eco/grf_eu/setup.tcl
-    read_db $build/6_final.odb
-    read_spef $build/6_final.spef
+    read_db $build/$::env(STAGE).odb
+    read_spef $build/$::env(STAGE).spef
     write_block_views $design constraints/grf_eu.func.sdc $build/abstract $corner
 }

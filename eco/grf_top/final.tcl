@@ -19,12 +19,6 @@ check_placement
 utilization_report $build/6_final_utilization.rpt
 save_stage $build 6_final
 
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_corner_parasitics $build/6_final.spef
-report_stage_timing $build/6_final_timing.rpt
-
 # IR DROP
 # An estimate at the slow corner, fed at the bumps that the sign-off configuration lists. The platform
 # gives M8 and M9 no resistance, which the analysis refuses, so they get the extraction rules' values.

@@ -1,0 +1,53 @@
+set timing_corners {SS FF}
+source eco/grf_top/setup.tcl
+source flow/mend.tcl
+
+# PORT REFERENCE
+# Port delays count from the register that the sign-off timer picked at the fast corner on the final stage
+# (flow/corner_timing.tcl), since the layout tool picks another one, up to 15 ps apart there. The top's
+# port paths are held at the fast corner, and setup at the slow one keeps tens of ps on them. The helper
+# propagates the clocks when it picks the register itself, so with a named register that is done here.
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+set ::port_reference_pins [reference_pins $build/6_final_corner_timing/func_FF.rpt]
+read_flow_constraints constraints/grf_top.func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+restrict_cells
+keep_repaired_logic
+set_routing_layers -signal M2-M7 -clock M4-M7
+use_extraction_rules $platform/rcx_patterns.rules
+read_corner_parasitics $build/6_final.spef
+report_stage_timing $build/7_eco_before_timing.rpt
+
+# REPAIR
+# The routed repair places and routes its own changes. Delay cells for the dispatch inputs must go beside
+# their registers at the west edge, where the buses enter, and a route of our own there did not close.
+# Its own extraction reads the wires a few ps apart from sign-off's: with 4 ps of hold and no setup
+# margin asked, hold ended 3.4 ps short at FF and the fabric stages 2.4 ps short at SS by sign-off's
+# timing, so both margins are 8 ps now. The top's rows are under a tenth full, so setup repair may spend
+# area freely.
+remove_fillers
+allow_setup_area 50
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_routed 4 8 0 8
+restrict_cells
+
+# The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are
+# sized up by hand, the only cells that change, and routed again.
+set setup_ends [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]]
+set before [placed_cells]
+global_route -start_incremental
+upsize_path_buffers $setup_ends 3
+release_repair_cells
+place_changes $before
+global_route -end_incremental
+detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# FILL
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+utilization_report $build/7_eco_utilization.rpt
+save_stage $build 7_eco
