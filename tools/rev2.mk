@@ -9,8 +9,8 @@ REV2_EQCHECK_LIBS_grf_top = $(TOP_LIBS) $(REV2_EU)/abstract/grf_eu_SS.lib
 REV2_EQCHECK_GOLDEN_grf_eu = $(REV2_EU_BASE).v
 REV2_EQCHECK_GOLDEN_grf_top = $(REV2_TOP_BASE).v
 
-rev2-grf_eu-equivalence: $(REV2_EU)/6_final.v
-rev2-grf_top-equivalence: $(REV2_TOP)/6_final.v $(REV2_EU)/abstract/grf_eu_SS.lib
+rev2-grf_eu-equivalence: $(REV2_EU)/7_eco.v
+rev2-grf_top-equivalence: $(REV2_TOP)/7_eco.v $(REV2_EU)/abstract/grf_eu_SS.lib
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
@@ -18,7 +18,7 @@ rev2-%-equivalence:
 	rm -rf $(REV2_EQCHECK)/$*
 	mkdir -p $(REV2_EQCHECK)/$*/inputs
 	cp $(REV2_EQCHECK_GOLDEN_$*) $(REV2_EQCHECK)/$*/inputs/base.v
-	cp build/rev2/$*/6_final.v $(REV2_EQCHECK)/$*/inputs/rev2.v
+	cp build/rev2/$*/7_eco.v $(REV2_EQCHECK)/$*/inputs/rev2.v
 	sed -e "s|@TOP@|$*|" \
 		-e "s|@LIBERTY@|$(call eqcheck_list,$(realpath $(REV2_EQCHECK_LIBS_$*)))|" \
 		-e "s|@CLOCKS@|$(call eqcheck_list,$(EQCHECK_CLOCKS_$*))|" \
