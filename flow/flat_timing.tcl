@@ -91,6 +91,14 @@ if {$partial} {
 # CONSTRAINTS
 # The mode's SDC as it stands, with scan_en held by case analysis as in sign-off. The layout steps free
 # it instead (read_flow_constraints), so their reports also hold the scan paths in the functional mode.
+# Port delays count from the register that the top's sign-off timing picked at this mode and corner
+# (flow/corner_timing.tcl), so that flat timing differs from the top's own only inside the partitions. Left
+# to this tool, the SDC helper picks another register, whose arrival is some ps off.
+set top_timing [readable [string map [list "{corner}" $corner "{mode}" $mode] \
+    [expr {[info exists ::env(FLAT_TOP_TIMING)] ? $::env(FLAT_TOP_TIMING) : "build/grf_top/7_eco_corner_timing/{mode}_{corner}.rpt"}]] \
+    "the top's corner timing"]
+source flow/mend.tcl
+set ::port_reference_pins [reference_pins $top_timing]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
