@@ -3,46 +3,278 @@ Integration notes
 
 The cluster top ``grf_top`` is delivered as one hard block with its EUs
 inside. The partition ``grf_eu`` is hardened once and placed six times in the
-top, so chip integration sees only the top.
+top (``u_eu0`` to ``u_eu5``, west to east), so chip integration places only
+the top. The partition's own views are needed to time the top down to the
+EU's registers.
 
-Hand-off views
---------------
+We deliver two revisions of both levels, because the next stepping's
+floorplan is not yet approved. The base is built from the RTL. The second
+revision (``rev2``) lays out the base's frozen netlist again in a shorter
+partition, with only repair buffering and resizing changed, so that the
+execution-pipe row gets a strip along the north edge. The top is shorter by
+the same amount. Until the revision's layout exists, its figures below are
+derived from the height change and marked "derived".
 
-``make grf_eu-final grf_eu-views grf_top-final`` builds these. The top's own
-abstract and timing models are not built yet, so chip integration can take
-its layout, netlist and parasitics only.
+Outline
+-------
+
+The revision's partition is 54/57 of the base's height, at 57% starting
+utilization. On the 0.27 um row grid that is 217.89 um, so its north edge,
+and the top's, is 12.15 um lower. The south-west corner of each level stays at
+the origin.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Partition
-     - Top
-   * - Layout
-     - ``build/grf_eu/6_final.gds``
-     - ``build/grf_top/6_final.gds``
-   * - Abstract
-     - ``build/grf_eu/abstract/grf_eu.lef``
-     - not built
-   * - Timing models
-     - ``build/grf_eu/abstract/grf_eu_SS.lib``, ``_TT.lib``, ``_FF.lib``, each
-       written in a session of its own from an SDC without driving cells
-     - not built
-   * - Mean clock arrival at the flops
-     - ``build/grf_eu/abstract/grf_eu_SS.clock``
-     - not built
-   * - Netlist
-     - ``build/grf_eu/6_final.v``
-     - ``build/grf_top/6_final.v``
-   * - Parasitics
-     - ``build/grf_eu/6_final.spef``
-     - ``build/grf_top/6_final.spef``
-   * - Constraints
-     - ``constraints/grf_eu.func.sdc``, ``constraints/grf_eu.shift.sdc``
-     - ``constraints/grf_top.func.sdc``, ``constraints/grf_top.shift.sdc``
+   * - Level
+     - Revision
+     - Width (um)
+     - Height (um)
+   * - ``grf_eu``
+     - base
+     - 188.784
+     - 230.040
+   * - ``grf_eu``
+     - rev2
+     - 188.784
+     - 217.890 (derived)
+   * - ``grf_top``
+     - base
+     - 1168.992
+     - 332.640
+   * - ``grf_top``
+     - rev2
+     - 1168.992
+     - 320.490 (derived)
+
+In the base top, partition N is placed unrotated at x = 5.184 + 193.968 N um
+and y = 96.120 um. The channels between partitions are 5.184 um, the spine
+below them is 96.12 um deep and the strip of top rows above them is 6.48 um
+deep.
+
+Pins
+----
+
+Every signal pin is a shape on the die edge, and positions below are the
+centres of the shapes. Bus bits run in ascending order from west to east on
+the north and south edges, and from south to north on the west and east
+edges. M5 pins (0.024 by 0.084 um) and M4 pins (0.084 by 0.024 um) are
+0.096 um apart, and M6 pins (0.070 by 0.032 um) 0.128 um.
+
+West, east and south pins keep their exact positions in the revision. North
+pins keep their order and x, and move down with the edge. ``make
+pins-compare`` checks this on the saved layouts of both revisions (the final
+stage, or ``PINS_STAGE=2_floorplan``). The partition's supply pins are checked
+for presence only, since the M6 straps are laid again in a shorter die. The
+revision's first partition floorplan passes this check against the base's
+floorplan, with its north pins 12.150 um lower. No other stage of the revision
+has been compared yet.
+
+Partition
+^^^^^^^^^
+
+All signal pins are on M5. The west and east edges carry no signal pins.
+North pins lie at y = 229.998 um in the base and 217.848 um in the revision
+(derived), south pins at y = 0.042 um in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - x (um)
+   * - north
+     - ``opnd_data0[255:0]``
+     - 256
+     - 41.868 to 66.348
+   * - north
+     - ``opnd_data1[255:0]``
+     - 256
+     - 66.444 to 90.924
+   * - north
+     - ``opnd_data2[255:0]``
+     - 256
+     - 91.020 to 115.500
+   * - north
+     - ``opnd_info[33:0]``
+     - 34
+     - 115.596 to 118.764
+   * - north
+     - ``opnd_valid``, ``opnd_credit``, ``res_credit``, ``res_link``,
+       ``res_valid``
+     - 5
+     - 118.860 to 119.244
+   * - north
+     - ``res_info[31:0]``
+     - 32
+     - 119.340 to 122.316
+   * - north
+     - ``res_data[255:0]``
+     - 256
+     - 122.412 to 146.892
+   * - south
+     - ``disp_valid``, ``disp_data[127:0]``, ``disp_credit``
+     - 130
+     - 29.580 to 41.964
+   * - south
+     - ``cmp_enable[1:0]``, ``cmp_event[1:0]``, ``core_rst_n``
+     - 5
+     - 42.060 to 42.444
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - 42.540 to 44.076
+   * - south
+     - ``ret_valid``, ``ret_thread[1:0]``, ``ret_reg[6:0]``,
+       ``ret_data[511:0]``, ``ret_credit``
+     - 523
+     - 44.172 to 94.284
+   * - south
+     - ``core_clk``
+     - 1
+     - 94.380
+   * - south
+     - ``snd_req``, ``snd_gnt``, ``snd_valid``, ``snd_desc[31:0]``,
+       ``snd_data[511:0]``
+     - 547
+     - 94.476 to 146.892
+
+The supply pins ``VDD`` and ``VSS`` are the partition's M6 straps, which run
+across its whole width.
+
+Top
+^^^
+
+North pins lie at y = 332.598 um in the base and 320.448 um in the revision
+(derived), south pins at y = 0.042 um. West pins lie at x = 0.042 um (M4) and
+0.035 um (M6), east pins at x = 1168.957 um. The north group of EU N lies
+193.968 N um east of EU0's, which the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Position (um)
+   * - north
+     - ``eu0_opnd_data0/1/2[255:0]``
+     - 768
+     - M5
+     - x 47.052 to 120.684
+   * - north
+     - ``eu0_opnd_info[33:0]``, ``eu0_opnd_valid``, ``eu0_opnd_credit``
+     - 36
+     - M5
+     - x 120.780 to 124.140
+   * - north
+     - ``eu0_res_credit``, ``eu0_res_link``, ``eu0_res_valid``,
+       ``eu0_res_info[31:0]``, ``eu0_res_data[255:0]``
+     - 291
+     - M5
+     - x 124.236 to 152.076
+   * - south
+     - ``scan_in[7:0]``
+     - 8
+     - M5
+     - x 47.820 to 48.492
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[11:8]``, ``scan_out[11:8]``
+     - 10
+     - M5
+     - x 532.380 to 533.244
+   * - south
+     - ``core_rst_n``
+     - 1
+     - M5
+     - x 533.340
+   * - south
+     - ``ret_valid``, ``ret_eu[2:0]``, ``ret_thread[1:0]``, ``ret_reg[6:0]``,
+       ``ret_data[511:0]``, ``ret_credit[5:0]``, ``ret_link``
+     - 532
+     - M5
+     - x 533.436 to 584.412
+   * - south
+     - ``core_clk``, ``csr_clk``, ``csr_rst_n``
+     - 3
+     - M5
+     - x 584.508 to 584.700
+   * - south
+     - ``csr_req``, ``csr_write``, ``csr_addr[7:0]``, ``csr_wdata[31:0]``,
+       ``csr_ack``, ``csr_rdata[31:0]``
+     - 75
+     - M5
+     - x 584.796 to 591.900
+   * - south
+     - ``snd_credit``, ``snd_link``, ``snd_valid``, ``snd_eu[2:0]``,
+       ``snd_desc[31:0]``, ``snd_data[511:0]``
+     - 550
+     - M5
+     - x 591.996 to 644.700
+   * - south
+     - ``scan_out[7:0]``
+     - 8
+     - M5
+     - x 1018.428 to 1019.100
+   * - west
+     - ``fab_rst_n``, ``fab_clk``
+     - 2
+     - M6
+     - y 10.128, 10.256
+   * - west
+     - ``euN_disp_valid``, ``euN_disp_data[127:0]``, ``euN_disp_ready``
+       (EU5 lowest, EU0 highest, 12.48 um each)
+     - 780
+     - M4
+     - y 10.668 to 85.452
+   * - west
+     - ``fab_in[575:0]``
+     - 576
+     - M6
+     - y 11.280 to 84.880
+   * - east
+     - ``fab_out[575:0]``
+     - 576
+     - M6
+     - y 11.280 to 84.880
 
 Clocks and resets
 -----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Reaches
+     - Insertion delay (ps)
+   * - ``core_clk``
+     - top, south edge, x 584.508 um
+     - the spine and each partition's ``core_clk`` pin (its south edge,
+       x 94.380 um)
+     - top: 340.7 to 364.5 at the partitions' clock pins, 658.6 to 717.2 at
+       the top's flops (mean 679.8), all at SS. Partition: mean 329.9 at SS
+       behind its pin (248.9 at TT, 202.6 at FF)
+   * - ``fab_clk``
+     - top, west edge, y 10.256 um
+     - the two fabric stages only
+     - 332.6 to 604.3
+   * - ``csr_clk``
+     - top, south edge, x 584.604 um
+     - the register port
+     - 31.4 to 60.6
+
+The ``core_clk`` figures come from the clock check (``make check-clock``) on
+the ECO stages of commit ``7472fc6``, at SS; the ``fab_clk`` and ``csr_clk``
+figures from the final timing report of layout ``8ff8459``, over the slow and
+fast corners. The partition's timing models give only the earliest and latest
+arrival behind its clock pin, so its mean arrival at the flops is written
+beside each model. The top balances its trunk to each
+partition's clock pin against that mean, so that the mean arrival at each
+partition's flops lies within 30 ps of the mean at the top's own flops. The
+revision's figures will come from its own layout.
 
 - ``core_clk``, ``fab_clk`` and ``csr_clk`` are asynchronous to each other.
   The block's constraints bound every crossing by ``set_max_delay
@@ -53,12 +285,49 @@ Clocks and resets
 - ``scan_mode`` must be 0 in functional mode, and ``scan_en`` 0 outside
   shift.
 
-Interfaces
-----------
+Port budgets
+------------
 
-The port budgets are the external share of each period, measured from the
-mean clock arrival at the block's port registers. Every input is assumed to
-be driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
+Budgets are the share of each period outside the block, measured from the
+mean clock arrival at the block's port registers. Every input is assumed to be
+driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (top)
+     - Edge
+     - Clock
+     - Budget
+   * - dispatch
+     - west
+     - core
+     - 45%
+   * - operands, results
+     - north
+     - core
+     - 35%
+   * - message return, send payload
+     - south
+     - core
+     - 50%
+   * - fabric
+     - west in, east out
+     - fab
+     - 50%
+   * - register port
+     - south
+     - csr
+     - 45%
+   * - test
+     - south
+     - shift
+     - 50%
+
+The partition registers every port within 20 um of its pin and leaves 70% of
+each cycle to the top: 583.1 ps of the 833 ps core period in the functional
+mode, and 7,000 ps of 10 ns in shift. The same budgets hold for both
+revisions.
 
 Partners of the credit interfaces must follow the link rule of the
 interfaces note. After a core reset they stay silent until they sample the
@@ -67,6 +336,90 @@ link at 1, and then reload their credits.
 Power
 -----
 
-The top's supplies are ``VDD`` and ``VSS`` on M9, fed from a bump array.
-The IR-drop budget of 3% per rail is split into 1.0% for the partition and
-2.0% for the top, with 5 mW per SRAM (an estimate).
+The supplies are ``VDD`` and ``VSS``. In the partition, M1 and M2 rails follow
+the rows, M5 straps (0.12 um every 5.4 um) cross the whole block and the SRAMs'
+M4 supply stripes, and M6 straps (0.288 um every 5.4 um) are its supply pins.
+The top has the same rails and M5 and M6 straps in the spine and the north
+strip, M7 straps (0.544 um every 10.8 um) over the whole die that drop onto
+the partitions' M6 pins, and a mesh of 1.6 um straps on M8 (every 6.4 um) and M9 (every 25.6 um).
+
+The top is fed from a bump array on M9. Each rail has 23 bumps in each of
+seven rows, 51.2 um apart along a row, with rows 50 um apart from 16 um above
+the south edge, and the other rail's bumps between them. Sign-off takes each
+bump as three points of its M9 strap.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+since their drops add: 1.0% in the partition and 2.0% in the top. Both shares
+count 5 mW for each SRAM, an estimate.
+
+Estimates
+---------
+
+The SRAM ``fakeram7_64x256`` has a typical Liberty view only, and no layout.
+These figures rest on it and are estimates:
+
+- The timing of every path into or out of a bank, at every corner. The same typical view
+  is read at SS, TT and FF, with 10% derate either way in the constraints.
+  The partition registers every port, so the arcs of its timing models end at
+  flops, not at a bank.
+- The SRAM power of 5 mW each, and with it the IR drop of both levels and
+  the partition's power of 93.5 mW from its whole sign-off run.
+- The layout: the SRAMs' cells are empty in the partition's GDS, so no DRC or
+  LVS covers their inside.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions and both levels into
+``build/handoff/REVISION/LEVEL`` (REVISION is ``base`` or ``rev2``). It
+builds both revisions to their ECO stage first, then reads that stage in
+each revision's build folder (``build`` and ``build/rev2`` unless
+``BASE_BUILD`` and ``REV2_BUILD`` name others). ``make handoff-base-grf_eu``
+gathers one revision and level from what is built, and fails on a missing
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff/REVISION/LEVEL``
+   * - Layout
+     - ``LEVEL.gds``. The top's holds its partition's stream.
+   * - Abstract
+     - ``LEVEL.lef``
+   * - Timing models
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``, each written in a
+       session of its own from the extracted layout with propagated clocks,
+       and from the functional SDC without its driving cells. The scan enable
+       is left free, so the models hold the scan paths for shift mode too.
+       The top's models are written with the partition's models of the same
+       revision.
+   * - Mean clock arrival at the flops
+     - ``LEVEL_SS.clock``, ``LEVEL_TT.clock``, ``LEVEL_FF.clock``
+       (``core_clk`` at the top)
+   * - Netlist
+     - ``LEVEL.v``. The top's holds the partition as a cell.
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``. ASAP7 has a
+       single set of extraction rules, so the three corners come from the same
+       extraction, and each name links to ``LEVEL.spef``.
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``. They source the sign-off
+       command's SDC helper for the port budgets, so they are read where
+       that command is installed.
+
+Only the base partition has been through ``make handoff`` so far, on a copy
+of its final stage. Its abstract and three models came out byte for byte
+equal to the views that the flow wrote for the top. The top's views and the
+revision have not been run.
+
+Open items
+----------
+
+- The revision's layouts do not exist yet. Its outline and north pin y above
+  are derived from the height change. Its clock figures, the pin comparison
+  of its final stages and its hand-off views are still to come.
+- Neither revision signs off at either level yet. Until they do, the views
+  come from the best routed layout of each level.
+- The top's abstract and timing models from ``make handoff`` have not been
+  built or checked.
