@@ -55,6 +55,13 @@ The run took 87 minutes on the layout of commit ``1788b84`` and ended:
 The corner timing of the ECO stage had given the same WNS and hold figures
 beforehand.
 
+The partition's ECO stage was then made again from unchanged inputs and
+gave the same DEF, but its GDS differed in its time stamps, and the top's
+check of levels ties the partition's run to the hash of its GDS. Once the
+stream wrote the GDS without dates (commit ``9ca2317``), we ran the whole
+sign-off again on the same layout, beside the top's whole run: SIGNOFF PASS
+again, 28 checks, with the same figures, in 93 minutes.
+
 Not done
 --------
 
