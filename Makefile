@@ -315,7 +315,8 @@ $(foreach level,grf_eu grf_top,$(eval $(call timing_rules,$(level))))
 # FLAT TIMING
 # make flat-timing times the routed top with each partition copy as its own netlist and parasitics, at SS and
 # FF in both modes, one session each, into build/flat. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_EU_NETLIST and
-# FLAT_EU_SPEF name other inputs, such as sign-off's, where {corner} stands for SS or FF. Every session runs,
+# FLAT_EU_SPEF name other inputs, such as sign-off's, where {corner} stands for SS or FF, and FLAT_TOP_TIMING the
+# top's corner timing ({mode}, {corner}), whose reference registers the port delays count from. Every session runs,
 # and the target fails if any could not time the block or found negative slack.
 FLAT_OUT ?= build/flat
 

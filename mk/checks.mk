@@ -65,11 +65,14 @@ TARGETS_STAGE ?= 3_place
 TARGETS_EU_FLOORPLAN ?= build/grf_eu/2_floorplan.def
 TARGETS_EU_DEF ?= build/grf_eu/$(TARGETS_STAGE).def
 TARGETS_TOP_DEF ?= build/grf_top/$(TARGETS_STAGE).def
+TARGETS_EU_LEF ?= $(EU)/abstract/grf_eu.lef
+TARGETS_UTILIZATION_PCT ?= 54
 TARGET_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*LVT_SS_nldm_2*.lib*)
 
 check-block-targets:
 	@$(PYTHON) scripts/check_targets.py --eu-floorplan $(TARGETS_EU_FLOORPLAN) --eu-placed $(TARGETS_EU_DEF) \
-		--top-placed $(TARGETS_TOP_DEF) --eu-lef $(EU)/abstract/grf_eu.lef --macro-lef $(SRAM_LEF) \
+		--top-placed $(TARGETS_TOP_DEF) --eu-lef $(TARGETS_EU_LEF) --macro-lef $(SRAM_LEF) \
+		--utilization-pct $(TARGETS_UTILIZATION_PCT) \
 		$(addprefix --liberty ,$(TARGET_LIBS))
 
 # Clock skew and insertion delay of core_clk across both levels, from the latest stage of each that has a
@@ -77,7 +80,8 @@ check-block-targets:
 # specification asks the top to balance its trunk against the partition's insertion delay but gives no figure,
 # so each partition's mean arrival is held within 30 ps of the top flops' mean, the spread that sign-off
 # allows the registers of port paths about their own mean.
-clock_stage = $(notdir $(basename $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final 7_eco,build/$(1)/$(stage).odb)))))
+CHECK_BUILD ?= build
+clock_stage = $(notdir $(basename $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final 7_eco,$(CHECK_BUILD)/$(1)/$(stage).odb)))))
 CLOCK_EU_STAGE ?= $(call clock_stage,grf_eu)
 CLOCK_TOP_STAGE ?= $(call clock_stage,grf_top)
 CLOCK_BALANCE_LIMIT_PS ?= 30
@@ -86,7 +90,8 @@ check-clock: PNR_THREADS = $(THREADS)
 check-clock:
 	@mkdir -p $(CHECKS)/clock
 	@rm -f $(CHECKS)/clock/grf_eu.txt
-	@export EU_STAGE=$(CLOCK_EU_STAGE) TOP_STAGE=$(CLOCK_TOP_STAGE) BALANCE_LIMIT_PS=$(CLOCK_BALANCE_LIMIT_PS); \
+	@export EU_STAGE=$(CLOCK_EU_STAGE) TOP_STAGE=$(CLOCK_TOP_STAGE) BALANCE_LIMIT_PS=$(CLOCK_BALANCE_LIMIT_PS) \
+		BUILD=$(CHECK_BUILD) CLOCK_OUT=$(CHECKS)/clock; \
 	$(call judged,LEVEL=grf_eu $(call layout,scripts/check_clock_tree.tcl,$(CHECKS)/clock/grf_eu.log),\
 		$(CHECKS)/clock/grf_eu.log,clock insertion delay of grf_eu,^clock: grf_eu); \
 	$(call judged,LEVEL=grf_top $(call layout,scripts/check_clock_tree.tcl,$(CHECKS)/clock/grf_top.log),\
@@ -114,4 +119,17 @@ checks:
 	@status=0; for check in check-scan check-xprop check-proofs check-targets; do $(MAKE) -s $$check || status=1; done; \
 	exit $$status
 
-.PHONY: check-scan check-xprop check-proofs check-block-targets check-clock check-targets checks
+# SECOND REVISION
+# The same checks of layout on the revision's builds, at its 57% starting utilization. The RTL checks
+# (reset, proof) are the base's, since the revision keeps its netlist.
+REV2_CHECK_SETTINGS = CHECK_BUILD=build/rev2 CHECKS=build/checks/rev2 \
+	SCAN_EU_NETLIST=build/rev2/grf_eu/7_eco.v SCAN_TOP_NETLIST=build/rev2/grf_top/7_eco.v \
+	TARGETS_EU_FLOORPLAN=build/rev2/grf_eu/2_floorplan.def TARGETS_EU_DEF=build/rev2/grf_eu/3_place.def \
+	TARGETS_TOP_DEF=build/rev2/grf_top/3_place.def TARGETS_EU_LEF=build/rev2/grf_eu/abstract/grf_eu.lef \
+	TARGETS_UTILIZATION_PCT=57
+
+rev2-checks:
+	@status=0; for check in check-scan check-block-targets check-clock; do \
+		$(MAKE) -s $$check $(REV2_CHECK_SETTINGS) || status=1; done; exit $$status
+
+.PHONY: check-scan check-xprop check-proofs check-block-targets check-clock check-targets checks rev2-checks

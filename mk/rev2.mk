@@ -143,6 +143,15 @@ rev2-grf_top-final: $(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.gds
 
 .PHONY: rev2-grf_top-floorplan rev2-grf_top-place rev2-grf_top-cts rev2-grf_top-route rev2-grf_top-final
 
+# FLAT TIMING
+# The revision's block flat, as make flat-timing times the base's.
+rev2-flat-timing:
+	FLAT_TOP_NETLIST=$(REV2_TOP)/7_eco.v FLAT_TOP_SPEF=$(REV2_TOP)/7_eco.spef FLAT_EU_NETLIST=$(REV2_EU)/7_eco.v \
+	FLAT_EU_SPEF=$(REV2_EU)/7_eco.spef FLAT_TOP_TIMING='$(REV2_TOP)/7_eco_corner_timing/{mode}_{corner}.rpt' \
+	$(MAKE) flat-timing FLAT_OUT=build/flat/rev2
+
+.PHONY: rev2-flat-timing
+
 # EQUIVALENCE
 # make rev2-grf_eu-equivalence proves the revision's final netlist equal to the base's frozen one (tools/rev2.mk).
 include tools/rev2.mk

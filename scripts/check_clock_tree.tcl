@@ -1,7 +1,8 @@
 source flow/common.tcl
 set level $::env(LEVEL)
 set limit $::env(BALANCE_LIMIT_PS)
-set out build/checks/clock
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set out $::env(CLOCK_OUT)
 file mkdir $out
 
 # INPUTS
@@ -9,8 +10,8 @@ file mkdir $out
 set stages [dict create grf_eu $::env(EU_STAGE) grf_top $::env(TOP_STAGE)]
 set missing {}
 dict for {each stage} $stages {
-    if {$stage eq "" || ![file exists build/$each/$stage.odb]} {
-        lappend missing [expr {$stage eq "" ? "$each has none" : "build/$each/$stage.odb"}]
+    if {$stage eq "" || ![file exists $build/$each/$stage.odb]} {
+        lappend missing [expr {$stage eq "" ? "$each has none" : "$build/$each/$stage.odb"}]
     }
 }
 if {[llength $missing]} {
@@ -24,17 +25,17 @@ if {$level eq "grf_eu"} {
     read_physical {L} [list $platform/lef/fakeram7_64x256.lef]
     read_timing SS {L} [list $lib_dir/fakeram7_64x256.lib]
 } else {
-    read_physical {L} [list build/grf_eu/abstract/grf_eu.lef]
-    read_timing SS {L} [list build/grf_eu/abstract/grf_eu_SS.lib]
+    read_physical {L} [list $build/grf_eu/abstract/grf_eu.lef]
+    read_timing SS {L} [list $build/grf_eu/abstract/grf_eu_SS.lib]
 }
-read_db build/$level/$stage.odb
+read_db $build/$level/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted wires where the stage has them, else the clock stage's own estimate.
-if {[file exists build/$level/$stage.spef]} {
-    read_spef build/$level/$stage.spef
+if {[file exists $build/$level/$stage.spef]} {
+    read_spef $build/$level/$stage.spef
 } else {
     set_wire_values
     set_wire_rc -clock -layer M5

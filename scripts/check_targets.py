@@ -86,7 +86,7 @@ def check_slvt(placed, macros):
             f"cells), at most {SLVT_LIMIT_PCT:.0f}%")
 
 
-def check_utilization(floorplan_def, areas, macro_sizes):
+def check_utilization(floorplan_def, areas, macro_sizes, target):
     components, rows, units = read_def(floorplan_def)
     if not rows:
         raise ValueError(f"{floorplan_def} has no rows")
@@ -109,9 +109,9 @@ def check_utilization(floorplan_def, areas, macro_sizes):
             raise ValueError(f"no Liberty area for {twin}")
         cell_area += areas[twin]
     utilization = 100.0 * (cell_area + macro_area) / core
-    verdict(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    verdict(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
             f"starting utilization grf_eu: {utilization:.2f}% ({cell_area:,.1f} um2 of cells and {macro_area:,.1f} "
-            f"um2 of SRAMs over {core:,.1f} um2 of core), target {UTILIZATION_PCT:.0f}% "
+            f"um2 of SRAMs over {core:,.1f} um2 of core), target {target:.0f}% "
             f"+/- {UTILIZATION_TOLERANCE_PCT}")
 
 
@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--eu-lef", required=True, help="abstract of the partition as the top places it")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of each macro in the partition")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty file of standard cells")
+    parser.add_argument("--utilization-pct", type=float, default=UTILIZATION_PCT,
+                        help="starting utilization of the partition's outline, in percent")
     args = parser.parse_args()
 
     try:
@@ -169,7 +171,7 @@ def main():
         top_components, _, _ = read_def(args.top_placed)
 
         check_slvt([("grf_eu", eu_components, EU_COPIES), ("grf_top", top_components, 1)], macros)
-        check_utilization(args.eu_floorplan, areas, macro_sizes)
+        check_utilization(args.eu_floorplan, areas, macro_sizes, args.utilization_pct)
         check_channels(top_components, eu_size)
         check_cell_count(eu_components, top_components, macros)
     except Exception as error:
