@@ -61,7 +61,7 @@ $(EU)/1_synth.v: $(EU)/1_synth.stamp
 	$(call synthesize,grf_eu,$(EU)/synth,constraints/grf_eu.func.sdc,$(EU_LIBS),$(EU_RTL),,,$(SYNTH_DONT_USE))
 	cp $(EU)/synth/synth.v $@
 
-EU_FLOORPLAN_INPUTS = $(EU)/1_synth.v constraints/grf_eu.func.sdc flow/common.tcl flow/pins.tcl \
+EU_FLOORPLAN_INPUTS = $(EU)/1_synth.v constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/grf_eu/setup.tcl flow/grf_eu/floorplan.tcl flow/grf_eu/pdn.tcl
 
 $(EU)/2_floorplan.stamp: FORCE $(EU)/1_synth.v
@@ -70,7 +70,7 @@ $(EU)/2_floorplan.stamp: FORCE $(EU)/1_synth.v
 $(EU)/2_floorplan.odb: $(EU)/2_floorplan.stamp
 	$(call layout,flow/grf_eu/floorplan.tcl,$(EU)/2_floorplan.log)
 
-EU_PLACE_INPUTS = $(EU)/2_floorplan.odb constraints/grf_eu.func.sdc flow/common.tcl flow/scan_stitch.tcl \
+EU_PLACE_INPUTS = $(EU)/2_floorplan.odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl \
 	flow/grf_eu/setup.tcl flow/grf_eu/place.tcl
 
 $(EU)/3_place.stamp: FORCE $(EU)/2_floorplan.odb
@@ -79,7 +79,7 @@ $(EU)/3_place.stamp: FORCE $(EU)/2_floorplan.odb
 $(EU)/3_place.odb: $(EU)/3_place.stamp
 	$(call layout,flow/grf_eu/place.tcl,$(EU)/3_place.log)
 
-EU_CTS_INPUTS = $(EU)/3_place.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+EU_CTS_INPUTS = $(EU)/3_place.odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl flow/grf_eu/setup.tcl \
 	flow/grf_eu/clock.tcl
 
 $(EU)/4_cts.stamp: FORCE $(EU)/3_place.odb
@@ -88,7 +88,7 @@ $(EU)/4_cts.stamp: FORCE $(EU)/3_place.odb
 $(EU)/4_cts.odb: $(EU)/4_cts.stamp
 	$(call layout,flow/grf_eu/clock.tcl,$(EU)/4_cts.log)
 
-EU_ROUTE_INPUTS = $(EU)/4_cts.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+EU_ROUTE_INPUTS = $(EU)/4_cts.odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl flow/grf_eu/setup.tcl \
 	flow/grf_eu/route.tcl
 
 $(EU)/5_route.stamp: FORCE $(EU)/4_cts.odb
@@ -97,7 +97,7 @@ $(EU)/5_route.stamp: FORCE $(EU)/4_cts.odb
 $(EU)/5_route.odb: $(EU)/5_route.stamp
 	$(call layout,flow/grf_eu/route.tcl,$(EU)/5_route.log)
 
-EU_FINAL_INPUTS = $(EU)/5_route.odb constraints/grf_eu.func.sdc flow/common.tcl flow/grf_eu/setup.tcl \
+EU_FINAL_INPUTS = $(EU)/5_route.odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl flow/grf_eu/setup.tcl \
 	flow/grf_eu/final.tcl
 
 $(EU)/6_final.stamp: FORCE $(EU)/5_route.odb
@@ -107,7 +107,7 @@ $(EU)/6_final.odb $(EU)/6_final.def $(EU)/6_final.v &: $(EU)/6_final.stamp
 	$(call layout,flow/grf_eu/final.tcl,$(EU)/6_final.log)
 
 # ECO on the routed partition, with its own extraction (flow/grf_eu/eco.tcl).
-EU_ECO_INPUTS = $(EU)/6_final.odb $(EU)/6_final.spef constraints/grf_eu.func.sdc flow/common.tcl \
+EU_ECO_INPUTS = $(EU)/6_final.odb $(EU)/6_final.spef constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/grf_eu/setup.tcl flow/mend.tcl flow/grf_eu/eco.tcl
 
 $(EU)/7_eco.stamp: FORCE $(EU)/6_final.odb $(EU)/6_final.spef $(EU)/6_final_corner_timing.rpt
@@ -147,7 +147,7 @@ EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abs
 	$(EU)/abstract/grf_eu_FF.lib $(if $(filter $(routed_stages),$(EU_VIEWS)),$(EU)/abstract/grf_eu_SS.clock)
 
 $(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
-	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl \
+	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 		flow/grf_eu/setup.tcl $(EU_VIEW_SCRIPT),$(EU_VIEWS))
 
 $(EU)/abstract/grf_eu_SS.lib: $(EU)/abstract/views.stamp
@@ -183,7 +183,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call synthesize,grf_top,$(TOP)/synth,constraints/grf_top.func.sdc,$(TOP_LIBS),$(TOP_RTL),,grf_eu,$(SYNTH_DONT_USE))
 	cp $(TOP)/synth/synth.v $@
 
-TOP_FLOORPLAN_INPUTS = $(TOP)/1_synth.v $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP)/1_synth.v $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/grf_top/setup.tcl flow/grf_top/floorplan.tcl flow/grf_top/pdn.tcl
 
 $(TOP)/2_floorplan.stamp: FORCE $(TOP)/1_synth.v $(EU_VIEW_FILES)
@@ -192,7 +192,7 @@ $(TOP)/2_floorplan.stamp: FORCE $(TOP)/1_synth.v $(EU_VIEW_FILES)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	$(call layout,flow/grf_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
-TOP_PLACE_INPUTS = $(TOP)/2_floorplan.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+TOP_PLACE_INPUTS = $(TOP)/2_floorplan.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/scan_stitch.tcl flow/grf_top/setup.tcl flow/grf_top/place.tcl
 
 $(TOP)/3_place.stamp: FORCE $(TOP)/2_floorplan.odb
@@ -201,7 +201,7 @@ $(TOP)/3_place.stamp: FORCE $(TOP)/2_floorplan.odb
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	$(call layout,flow/grf_top/place.tcl,$(TOP)/3_place.log)
 
-TOP_CTS_INPUTS = $(TOP)/3_place.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+TOP_CTS_INPUTS = $(TOP)/3_place.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/grf_top/setup.tcl flow/grf_top/clock.tcl
 
 $(TOP)/4_cts.stamp: FORCE $(TOP)/3_place.odb
@@ -210,7 +210,7 @@ $(TOP)/4_cts.stamp: FORCE $(TOP)/3_place.odb
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call layout,flow/grf_top/clock.tcl,$(TOP)/4_cts.log)
 
-TOP_ROUTE_INPUTS = $(TOP)/4_cts.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+TOP_ROUTE_INPUTS = $(TOP)/4_cts.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/grf_top/setup.tcl flow/grf_top/route.tcl
 
 $(TOP)/5_route.stamp: FORCE $(TOP)/4_cts.odb
@@ -219,7 +219,7 @@ $(TOP)/5_route.stamp: FORCE $(TOP)/4_cts.odb
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call layout,flow/grf_top/route.tcl,$(TOP)/5_route.log)
 
-TOP_FINAL_INPUTS = $(TOP)/5_route.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl \
+TOP_FINAL_INPUTS = $(TOP)/5_route.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
 	flow/grf_top/setup.tcl flow/grf_top/final.tcl
 
 $(TOP)/6_final.stamp: FORCE $(TOP)/5_route.odb
@@ -229,7 +229,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.stamp
 	$(call layout,flow/grf_top/final.tcl,$(TOP)/6_final.log)
 
 TOP_ECO_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.spef $(EU_VIEW_FILES) constraints/grf_top.func.sdc \
-	flow/common.tcl flow/grf_top/setup.tcl flow/mend.tcl flow/grf_top/eco.tcl
+	flow/common.tcl tools/layout_hooks.tcl flow/grf_top/setup.tcl flow/mend.tcl flow/grf_top/eco.tcl
 
 $(TOP)/7_eco.stamp: FORCE $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final_corner_timing.rpt
 	$(call write_stamp,$(TOP_ECO_INPUTS) $(TOP)/6_final_corner_timing.rpt)
@@ -298,7 +298,7 @@ STAGE ?= 3_place
 define timing_rules
 build/$(1)/$(STAGE)_timing.stamp: FORCE build/$(1)/$(STAGE).odb
 	$$(call write_stamp,build/$(1)/$(STAGE).odb constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-		flow/common.tcl flow/report_timing.tcl flow/$(1)/setup.tcl)
+		flow/common.tcl tools/layout_hooks.tcl flow/report_timing.tcl flow/$(1)/setup.tcl)
 
 build/$(1)/$(STAGE)_timing_func.rpt build/$(1)/$(STAGE)_timing_shift.rpt &: build/$(1)/$(STAGE)_timing.stamp
 	LEVEL=$(1) STAGE=$(STAGE) MODE=func $$(call layout,flow/report_timing.tcl,build/$(1)/$(STAGE)_timing_func.log)
