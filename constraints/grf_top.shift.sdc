@@ -29,8 +29,18 @@ set_load 10 [all_outputs]
 # Every port has 50% of the shift period outside the block.
 source /opt/signoff/sdc.tcl
 
+# Port delays count from the register that the helper finds nearest the mean clock arrival. A layout session
+# may name that register for a clock in port_reference_pins (clock name to pin), because the layout tool's
+# own pick differs from the one that the sign-off timer makes, by up to 15 ps at the fast corner.
+proc at_reference {clock} {
+    if {[info exists ::port_reference_pins] && [dict exists $::port_reference_pins $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::port_reference_pins $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # core_clk
-set core [at_mean_arrival core_clk]
+set core [at_reference core_clk]
 
 # dispatch, west edge
 set dispatch_in [get_ports {eu*_disp_valid eu*_disp_data[*]}]
@@ -68,7 +78,7 @@ set_output_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # fab_clk
-set fab [at_mean_arrival fab_clk]
+set fab [at_reference fab_clk]
 
 # fabric, in on the west edge and out on the east edge, and scan chain 10
 set fabric_in [get_ports {fab_in[*] scan_in[10]}]
@@ -79,7 +89,7 @@ set_output_delay {*}$fab -max [expr {0.50 * $fab_period}] $fabric_out
 set_output_delay {*}$fab -min 0 $fabric_out
 
 # csr_clk
-set csr [at_mean_arrival csr_clk]
+set csr [at_reference csr_clk]
 
 # register port, south edge
 set register_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]

@@ -63,8 +63,9 @@ Attempts, in order:
      - -170.2
      - 0
 
-Flat timing of the same layouts (``make flat-timing``) reads the functional
-mode as the top does (setup +4.2 ps at SS, hold +0.2 ps at FF), once it
-counts port delays from the top's reference register. In shift mode it
-still misses hold at FF by 3.0 ps at 106 endpoints, because the shift SDC
-has no named register yet and the layout tool picks its own.
+Flat timing of the same layouts (``make flat-timing``), once it counts port
+delays from the top's reference register at each mode and corner, passes in
+all four sessions: setup +4.2 ps at SS and hold +0.2 ps at FF in the
+functional mode, hold +2.4 ps at FF in shift mode. Before the shift SDC could
+name that register, the layout tool's own pick left the shift mode 3.0 ps
+short at FF on 106 dispatch inputs.
