@@ -168,3 +168,5 @@ Records:
 - Whole sign-off run of the top
 - Flow timing against sign-off, and the ECO stage
 - Partition ECO and whole sign-off run
+- Top ECO, grid and scan_mode net
+- Second revision: first build from the base's ECO stage
