@@ -69,3 +69,54 @@ all four sessions: setup +4.2 ps at SS and hold +0.2 ps at FF in the
 functional mode, hold +2.4 ps at FF in shift mode. Before the shift SDC could
 name that register, the layout tool's own pick left the shift mode 3.0 ps
 short at FF on 106 dispatch inputs.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/grf_top.toml -j 9 --record`` on the layouts of commit
+``7472fc6`` took 190 minutes, beside the partition's second run, and ended
+``SIGNOFF FAIL``: 28 checks pass and one fails.
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.97829 % (at most 2); drop/VSS 1.0521 % (at most 2)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  levels       0 of 1 items passed
+            fail grf_eu: no run of its own has judged this GDS
+    figures: setup_slack_ns=0.004463 hold_slack_ns=0.000181 power_mw=43.58
+
+The check of levels failed because the partition's run of its undated GDS
+(``runs/10``) ended 85 minutes after this run began, so at the start no run
+of the partition had judged that GDS. For the same reason the power and IR
+checks counted the partitions only by their Liberty views, which carry no
+power (note: "the power of grf_eu is only what Liberty and power.macro_mw
+state"): the 43.58 mW and the IR drop above leave out the six partitions'
+93.49 mW each. The flow's own estimate with them counted is 0.90% on VDD and
+0.88% on VSS. ``signoff run signoff/grf_top.toml --only levels`` on the same
+files afterwards passed (1 of 1). A whole run of the top, started after the
+partition's, is still to come; until then the top is not signed off and its
+IR figure with the partitions' power is not measured by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Commit ``8ff8459``
+     - Commit ``7472fc6``
+   * - Setup WNS, SS
+     - +10.2 ps
+     - +4.5 ps
+   * - Hold WNS (FF)
+     - -8.0 ps (387 endpoints)
+     - +0.2 ps
+   * - Slew on ``scan_mode``
+     - 352.5 ps (5 pins over 320 ps)
+     - no pin over
+   * - IR drop, VDD / VSS
+     - 2.78% / 2.66% (partitions counted)
+     - 0.98% / 1.05% (partitions left out)
