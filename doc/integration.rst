@@ -37,7 +37,7 @@ the origin.
    * - ``grf_eu``
      - rev2
      - 188.784
-     - 217.890 (derived)
+     - 217.890 
    * - ``grf_top``
      - base
      - 1168.992
@@ -45,7 +45,7 @@ the origin.
    * - ``grf_top``
      - rev2
      - 1168.992
-     - 320.490 (derived)
+     - 320.490 
 
 In the base top, partition N is placed unrotated at x = 5.184 + 193.968 N um
 and y = 96.120 um. The channels between partitions are 5.184 um, the spine
@@ -75,7 +75,7 @@ Partition
 
 All signal pins are on M5. The west and east edges carry no signal pins.
 North pins lie at y = 229.998 um in the base and 217.848 um in the revision
-(derived), south pins at y = 0.042 um in both.
+, south pins at y = 0.042 um in both.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ Top
 ^^^
 
 North pins lie at y = 332.598 um in the base and 320.448 um in the revision
-(derived), south pins at y = 0.042 um. West pins lie at x = 0.042 um (M4) and
+, south pins at y = 0.042 um. West pins lie at x = 0.042 um (M4) and
 0.035 um (M6), east pins at x = 1168.957 um. The north group of EU N lies
 193.968 N um east of EU0's, which the table gives.
 
@@ -416,10 +416,16 @@ revision have not been run.
 Open items
 ----------
 
-- The revision's layouts do not exist yet. Its outline and north pin y above
-  are derived from the height change. Its clock figures, the pin comparison
-  of its final stages and its hand-off views are still to come.
-- Neither revision signs off at either level yet. Until they do, the views
-  come from the best routed layout of each level.
-- The top's abstract and timing models from ``make handoff`` have not been
-  built or checked.
+- The top is not yet signed off in one run. Its whole run of commit
+  ``7472fc6`` passed 28 of 29 checks and failed the check of levels only
+  because the partition's run of the same GDS ended later. Its IR drop with
+  the partitions' power counted has been estimated by the flow only (0.90%
+  on VDD, 0.88% on VSS).
+- The second revision is built and met in the corner timing at both levels,
+  its pins compare clean with the base and both levels prove equivalent, but
+  it has had no whole run. Its outline figures above come from its layout;
+  its clock figures are not yet given here.
+- ``make handoff`` has been run for the base partition only, on a copy. The
+  top's and the revision's views have not been built or checked.
+- The revision's top keeps the base's bump rows, so the row at 316 um lies
+  4.5 um inside its new north edge; the chip's bump map decides.
