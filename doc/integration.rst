@@ -12,8 +12,8 @@ floorplan is not yet approved. The base is built from the RTL. The second
 revision (``rev2``) lays out the base's frozen netlist again in a shorter
 partition, with only repair buffering and resizing changed, so that the
 execution-pipe row gets a strip along the north edge. The top is shorter by
-the same amount. Until the revision's layout exists, its figures below are
-derived from the height change and marked "derived".
+the same amount. The revision's outline and north pin y below are
+those of its first layout, built from the base of commit ``7472fc6``.
 
 Outline
 -------
@@ -37,7 +37,7 @@ the origin.
    * - ``grf_eu``
      - rev2
      - 188.784
-     - 217.890 
+     - 217.890
    * - ``grf_top``
      - base
      - 1168.992
@@ -45,7 +45,7 @@ the origin.
    * - ``grf_top``
      - rev2
      - 1168.992
-     - 320.490 
+     - 320.490
 
 In the base top, partition N is placed unrotated at x = 5.184 + 193.968 N um
 and y = 96.120 um. The channels between partitions are 5.184 um, the spine
