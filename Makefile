@@ -146,9 +146,12 @@ EU_VIEW_SCRIPT = $(if $(filter $(routed_stages),$(EU_VIEWS)),flow/grf_eu/final.t
 EU_VIEW_FILES = $(EU)/abstract/grf_eu.lef $(EU)/abstract/grf_eu_SS.lib $(EU)/abstract/grf_eu_TT.lib \
 	$(EU)/abstract/grf_eu_FF.lib $(if $(filter $(routed_stages),$(EU_VIEWS)),$(EU)/abstract/grf_eu_SS.clock)
 
-$(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb
-	$(call write_stamp,$(EU)/$(EU_VIEWS).odb constraints/grf_eu.func.sdc flow/common.tcl tools/layout_hooks.tcl \
-		flow/grf_eu/setup.tcl $(EU_VIEW_SCRIPT),$(EU_VIEWS))
+# A routed stage's views read its extracted wires, so the stage's SPEF is an input of theirs.
+EU_VIEW_SPEF = $(if $(filter $(routed_stages),$(EU_VIEWS)),$(EU)/$(EU_VIEWS).spef)
+
+$(EU)/abstract/views.stamp: FORCE $(EU)/$(EU_VIEWS).odb $(EU_VIEW_SPEF)
+	$(call write_stamp,$(EU)/$(EU_VIEWS).odb $(EU_VIEW_SPEF) constraints/grf_eu.func.sdc flow/common.tcl \
+		tools/layout_hooks.tcl flow/grf_eu/setup.tcl $(EU_VIEW_SCRIPT),$(EU_VIEWS))
 
 $(EU)/abstract/grf_eu_SS.lib: $(EU)/abstract/views.stamp
 	CORNER=SS STAGE=$(EU_VIEWS) VIEWS=1 $(call layout,$(EU_VIEW_SCRIPT),$(EU)/abstract/SS.log)
