@@ -170,3 +170,4 @@ Records:
 - Partition ECO and whole sign-off run
 - Top ECO, grid and scan_mode net
 - Second revision: first build from the base's ECO stage
+- Clean rebuild of both levels
