@@ -59,9 +59,14 @@ later flow commits. A clean build does not reproduce it, so it no longer
 describes the committed flow. We did not find which input made the
 difference.
 
-The miss stands in ``signoff/pending``. A sign-off run of the top's slack
-check on this layout was started but had not finished when this record was
-written. The top had no whole run of the clean build, and neither our own
+The miss stands in ``signoff/pending``. Sign-off's slack check on this
+layout (``signoff run signoff/grf_top.toml --only slack``) measures the same
+figures and reports the check as open, as listed::
+
+    figures: period_ns=0.833 setup_slack_ns=-0.040967 hold_slack_ns=0.000576
+    SIGNOFF PARTIAL grf_top (not signed off): 0 passed; open: slack; not run: ...
+
+ The top had no whole run of the clean build, and neither our own
 checks, flat timing nor the second revision were run on it.
 
 Next fix: after the ECO's route, step the delay cells on listed setup
