@@ -69,6 +69,36 @@ figures and reports the check as open, as listed::
  The top had no whole run of the clean build, and neither our own
 checks, flat timing nor the second revision were run on it.
 
-Next fix: after the ECO's route, step the delay cells on listed setup
-paths down a size while hold stays above its floor, as the partition's ECO
-does, judged against the corner timing rather than the repair's own view.
+Cause and fix
+-------------
+
+The ECO log names the cause::
+
+    [WARNING DPL-9537] On the routed layout 2 cell(s) moved over 12 rows, input28902 by 50.2 um, since no place was free nearer.
+
+The hand sizing after the routed repair, meant for the fabric's repeaters,
+took every endpoint listed at SS, so it also sized up ``input28902``, the
+dispatch input's buffer on the failing path. Among the west edge's delay
+cells it found no room and was moved 50 um. The sizing now takes the
+fabric's endpoints alone. Built again from the final stage, the top's ECO
+stage meets every corner in the corner timing, and the pending row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (corner timing, ps)
+     - ECO before
+     - ECO, fabric only
+   * - Setup WNS, func SS
+     - -41.0
+     - +0.3
+   * - Hold WNS, func FF
+     - +0.6
+     - +0.6
+   * - Hold WNS, shift FF
+     - +3.7
+     - +3.7
+
+The setup margin of 0.3 ps is thin. A second variant, which instead stepped
+the delay cells down after the route, gave +4.7 ps and was not kept. This
+layout has had no sign-off run yet, and no whole run.

@@ -33,8 +33,11 @@ repair_routed 4 8 0 8
 restrict_cells
 
 # The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are
-# sized up by hand, the only cells that change, and routed again.
-set setup_ends [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]]
+# sized up by hand, the only cells that change, and routed again. Only the fabric's endpoints are taken:
+# a dispatch input buffer sized up among the west edge's delay cells found no room and was moved 50 um,
+# which cost its path 41 ps at SS.
+set setup_ends [dict filter [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]] \
+    key u_fabric_stage*]
 set before [placed_cells]
 global_route -start_incremental
 upsize_path_buffers $setup_ends 3
