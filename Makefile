@@ -347,6 +347,12 @@ flat-timing:
 # PICTURES
 picture_lefs = $(if $(filter grf_eu,$(1)),$(SRAM_LEF),$(EU)/abstract/grf_eu.lef)
 
+# The partition is drawn without its wires, with the named registers of the crossbar's units (gather,
+# window select, broadcast) in the first three highlight colours: green, yellow and teal.
+PICTURE_NETS_grf_eu = 0
+PICTURE_GROUPS_grf_eu = g_gather* g_window* g_broadcast*
+
 %-picture: build/%/$(STAGE).odb
 	LEVEL=$* STAGE=$(STAGE) MACRO_LEFS="$(call picture_lefs,$*)" PICTURE=build/$*/$(STAGE).png \
+		PICTURE_NETS="$(PICTURE_NETS_$*)" PICTURE_GROUPS="$(PICTURE_GROUPS_$*)" \
 		$(call picture,flow/picture.tcl)

@@ -429,6 +429,55 @@ Power uses M1 and M2 rails, M5 straps (also across the SRAMs' M4 pins) and
 M6 straps, which are the partition's supply pins. The top joins them from M7,
 M8 and M9.
 
+.. figure:: pictures/grf_eu_7_eco.png
+   :width: 500
+   :alt: The routed partition after its ECO, without wires
+
+   The partition's ECO stage (``make doc-pictures STAGE=7_eco``, from the
+   routed layout of the base), drawn without wires: the eight banks in two
+   columns, the rows of cells between them, and the named registers of the
+   crossbar's units in the channel, gather in green, window select in yellow
+   and broadcast in teal. Their logic cells carry no unit name after
+   synthesis and are not coloured.
+
+The partition's clock tree is grown by clock-tree synthesis from its clock
+pin, and the port registers take the arrival that the tree gives them: they
+are placed within 20 um of their pins but not moved towards the mean arrival
+at the partition's flops. They are held instead to sign-off's bound on the
+skew at port registers, 5% of the period (41.7 ps) from the mean arrival;
+the partition's whole runs measure them within 24.7 ps.
+
+Power
+^^^^^
+
+The top's mesh has 1.6 um straps on M9 every 25.6 um, VSS and VDD in pairs
+3.2 um apart: VSS straps stand at x = 7.48 + 25.6 k um and VDD straps at
+x = 10.68 + 25.6 k um (k = 0 to 45), VSS from 6.68 to 328.28 um and VDD
+from 9.88 to 331.48 um in the base's die of 1168.992 by 332.64 um. The bump array of the sign-off
+configurations follows from four numbers:
+
+- Columns: each rail's bumps stand on every other strap of the rail, 51.2 um
+  apart: VDD on its first, third, ... strap (x = 10.68 + 51.2 n um), VSS on
+  its second, fourth, ... (x = 33.08 + 51.2 n um), n = 0 to 22, so 23
+  columns a rail, and along a row the rails alternate 22.4 and 28.8 um apart.
+- Rows: seven, 50 um apart from 16 um above the south edge (16, 66, ...,
+  316 um), as many as fit in the die.
+- Pads: a 16 um pad feeds its strap at three points, its centre and 6 um
+  either side along the strap.
+
+That gives 23 x 7 x 3 = 483 points a rail. The lists in the top's sign-off
+configurations were written by a script that was not kept, and 92 of their
+966 points differ from this rule, all at the ends of the columns: each VDD
+column's lowest point is at 10.88 um (the rule gives 10.00) and its highest
+at 317.68 um (322.00), and each VSS column's two highest points are both at
+314.48 um (316.00 and 322.00). The other 874 points are the rule's.
+``scripts/bumps.py`` writes the rule's points from a top DEF's M9 straps
+(``make bumps``), holding each point within its strap in the layout being
+signed off (the second revision's straps end 12.15 um lower), and compares
+them with a configuration (``make check-bumps``), which fails on the lists as
+they stand. The lists stay as they are until the top's next whole run, which
+then takes the rule's points.
+
 Revision 2
 ^^^^^^^^^^
 
