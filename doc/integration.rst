@@ -413,6 +413,28 @@ of its final stage. Its abstract and three models came out byte for byte
 equal to the views that the flow wrote for the top. The top's views and the
 revision have not been run.
 
+Sign-off runs
+-------------
+
+Each revision is signed off by one command from an empty build folder:
+``make signoff`` for the base and ``make signoff-rev2`` for the second
+revision. A chain builds its layouts from the sources to GDS, ECO stages
+included, runs the whole sign-off of the partition and then of the top (the
+top's check of levels and its power and IR checks read the partition's
+report of the same GDS, so the top's run starts after the partition's has
+ended), then the project's own checks and flat timing, and for the revision
+its equivalence to the base and the pin comparison. It fails when any step
+fails, and writes each step's start, duration and exit code to
+``build/signoff/base_steps.log`` or ``rev2_steps.log``.
+
+A whole run of one ASAP7 level takes about 30 GB, so no two whole runs
+overlap on a 47 GB machine, and four of them add up to about nine hours. One
+command over both revisions would outlast a working session, so there is one
+chain per revision, each of about five hours. Within a chain the top's
+layout build, which needs only the partition's views, runs beside the
+partition's whole run. The whole runs use ``--record``, so the sign-off
+record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
+
 Open items
 ----------
 
