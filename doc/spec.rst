@@ -453,8 +453,8 @@ Power
 The top's mesh has 1.6 um straps on M9 every 25.6 um, VSS and VDD in pairs
 3.2 um apart: VSS straps stand at x = 7.48 + 25.6 k um and VDD straps at
 x = 10.68 + 25.6 k um (k = 0 to 45), VSS from 6.68 to 328.28 um and VDD
-from 9.88 to 331.48 um in the base's die of 1168.992 by 332.64 um. The bump array of the sign-off
-configurations follows from four numbers:
+from 9.88 to 331.48 um in the base's die of 1168.992 by 332.64 um. The bump
+array of the sign-off configurations follows from four rules:
 
 - Columns: each rail's bumps stand on every other strap of the rail, 51.2 um
   apart: VDD on its first, third, ... strap (x = 10.68 + 51.2 n um), VSS on
@@ -464,19 +464,19 @@ configurations follows from four numbers:
   316 um), as many as fit in the die.
 - Pads: a 16 um pad feeds its strap at three points, its centre and 6 um
   either side along the strap.
+- Ends: a point is held at least 1 um inside the ends of its strap in the
+  second revision's top, whose straps end lower (VSS at 315.48 um, VDD at
+  318.68 um), so that one list serves both revisions. So each VDD column's
+  lowest point is at 10.88 um instead of 10.00, and its highest at
+  317.68 um instead of 322.00; each VSS column's two highest points are both
+  at 314.48 um, the same point twice.
 
-That gives 23 x 7 x 3 = 483 points a rail. The lists in the top's sign-off
-configurations were written by a script that was not kept, and 92 of their
-966 points differ from this rule, all at the ends of the columns: each VDD
-column's lowest point is at 10.88 um (the rule gives 10.00) and its highest
-at 317.68 um (322.00), and each VSS column's two highest points are both at
-314.48 um (316.00 and 322.00). The other 874 points are the rule's.
-``scripts/bumps.py`` writes the rule's points from a top DEF's M9 straps
-(``make bumps``), holding each point within its strap in the layout being
-signed off (the second revision's straps end 12.15 um lower), and compares
-them with a configuration (``make check-bumps``), which fails on the lists as
-they stand. The lists stay as they are until the top's next whole run, which
-then takes the rule's points.
+That gives 23 x 7 x 3 = 483 points a rail. ``scripts/bumps.py`` writes them
+into the top's sign-off configurations from the M9 straps of both
+revisions' top floorplans (``make bumps``), and ``make check-bumps`` compares
+the configurations with the rule. The lists in both configurations are the
+rule's, point for point; held inside the base's straps instead, 69 of the
+points differ and the comparison fails.
 
 Revision 2
 ^^^^^^^^^^

@@ -15,19 +15,19 @@ doc-pictures: doc/pictures/grf_eu_$(STAGE).png doc/pictures/grf_top_$(STAGE).png
 
 # BUMPS
 # make bumps writes the bump points of the top's sign-off configurations from the M9 straps of the top's
-# floorplan (scripts/bumps.py; the rule is in the specification, Floorplan and clocking, Power); make
-# check-bumps compares the configurations with the rule and fails where they differ. The second
-# revision's bumps are the base's, held within its own straps.
+# floorplans (scripts/bumps.py; the rule is in the specification, Floorplan and clocking, Power). Both
+# revisions share one list, held inside the straps of the second revision's shorter top. make check-bumps
+# compares both configurations with the rule and fails where they differ.
 BUMPS_DEF = build/grf_top/2_floorplan.def
 REV2_BUMPS_DEF = build/rev2/grf_top/2_floorplan.def
 
 bumps:
-	$(PYTHON) scripts/bumps.py $(BUMPS_DEF) signoff/grf_top.toml
+	$(PYTHON) scripts/bumps.py $(BUMPS_DEF) signoff/grf_top.toml $(REV2_BUMPS_DEF)
 	$(PYTHON) scripts/bumps.py $(BUMPS_DEF) signoff/grf_top_rev2.toml $(REV2_BUMPS_DEF)
 
 check-bumps:
 	@status=0; \
-	$(PYTHON) scripts/bumps.py --check $(BUMPS_DEF) signoff/grf_top.toml || status=1; \
+	$(PYTHON) scripts/bumps.py --check $(BUMPS_DEF) signoff/grf_top.toml $(REV2_BUMPS_DEF) || status=1; \
 	$(PYTHON) scripts/bumps.py --check $(BUMPS_DEF) signoff/grf_top_rev2.toml $(REV2_BUMPS_DEF) || status=1; \
 	exit $$status
 

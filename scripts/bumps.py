@@ -7,7 +7,7 @@ Each rail's bumps stand on every other M9 strap of the rail: VDD on its first, t
 west, VSS on its second, fourth, ..., so that along a row the two rails alternate. The rows lie ROW_PITCH
 apart from FIRST_ROW above the die's south edge, as many as fit below the die's north edge. A pad of
 PAD um feeds its strap at three points, at its centre and PAD_POINT um either side along the strap,
-each point held within the strap's extent.
+each point held at least END_MARGIN um inside the ends of its strap.
 
 The columns come from BASE_DEF's straps. STRAP_DEF (default BASE_DEF) is the layout that the
 configuration signs off: each point is held within the extent of its strap there, and a column with no
@@ -20,6 +20,7 @@ import sys
 FIRST_ROW = 16.0
 ROW_PITCH = 50.0
 PAD_POINT = 6.0
+END_MARGIN = 1.0
 LAYER = "M9"
 START = {"VDD": 0, "VSS": 1}
 
@@ -66,7 +67,7 @@ def points(base_def, strap_def):
             extent = [(y0, y1) for sx, y0, y1 in signed[net] if sx == x]
             if not extent:
                 sys.exit(f"bumps: no {LAYER} strap of {net} at x {x / units:.2f} in {strap_def}")
-            y0, y1 = extent[0]
+            y0, y1 = extent[0][0] + END_MARGIN * units, extent[0][1] - END_MARGIN * units
             for centre in rows:
                 for y in (centre - PAD_POINT * units, centre, centre + PAD_POINT * units):
                     result[net].append((x, min(max(y, y0), y1)))

@@ -19,9 +19,10 @@ name = "shift"
 sdc = ["constraints/grf_top.shift.sdc"]
 
 # BUMPS
-# Each rail's bumps stand on every other M9 strap of the rail, 51.2 um apart, in seven rows 50 um apart from
-# 16 um above the south edge, so that the other rail's bumps lie half way between them along each row. A
-# 16 um pad feeds its strap at three points.
+# Written by scripts/bumps.py (make bumps) from the M9 straps of both revisions' top floorplans; the rule
+# is in the specification (Floorplan and clocking, Power). Each rail's bumps stand on every other M9 strap
+# of the rail, 51.2 um apart, in seven rows 50 um apart from 16 um above the south edge. A 16 um pad feeds
+# its strap at three points, 6 um apart, each held 1 um inside the strap's ends in the shorter top.
 [power]
 sources.VDD = [
     ["M9", 10.68, 10.88], ["M9", 10.68, 16.00], ["M9", 10.68, 22.00], ["M9", 10.68, 60.00],
