@@ -7,8 +7,8 @@
 # the project's own checks, the result check of each level and flat timing.
 #
 # make signoff-rev2 builds the base layouts that the revision starts from, then the revision's levels in the
-# same order, their whole runs, rev2-checks, the revision's flat timing, its equivalence to the base and the
-# pin comparison.
+# same order, their whole runs, rev2-checks, the revision's flat timing, its equivalence to the base, the
+# pin comparison and the comparison of both top configurations' bumps with their rule.
 #
 # Four whole runs of about 30 GB each cannot overlap on a 47 GB machine and add up to about nine hours, so
 # one chain over both revisions would not end within a working session; each chain ends within about five
@@ -65,6 +65,7 @@ signoff-rev2:
 	$(call chain_step,$(REV2_STEPS),rev2-flat-timing,$(MAKE) rev2-flat-timing); \
 	$(call chain_step,$(REV2_STEPS),rev2-equivalence,$(MAKE) rev2-grf_eu-equivalence rev2-grf_top-equivalence); \
 	$(call chain_step,$(REV2_STEPS),pins-compare,$(MAKE) -s pins-compare); \
+	$(call chain_step,$(REV2_STEPS),check-bumps,$(MAKE) -s check-bumps); \
 	echo "chain rev2 status $$status" >> $(REV2_STEPS); cat $(REV2_STEPS); \
 	exit $$status
 
