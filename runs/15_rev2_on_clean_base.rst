@@ -1,0 +1,110 @@
+Second revision rebuilt on the clean base
+=========================================
+
+Both levels of the second revision were built again, from the base's ECO
+stage of a clean build of commit ``c4c1776`` (the layouts of the run record
+"Base sign-off chain"; the base build folder was copied, its stamps
+unchanged), with ``make rev2-grf_eu-final rev2-grf_eu-views`` and ``make
+rev2-grf_top-final`` at four layout threads, beside the base's whole runs.
+The top's corner timing of the ECO stage ran two sessions at a time, to
+spare memory, with the same script and settings as the make rule
+(``flow/corner_timing.tcl``, one mode and corner a session). "Before" is
+the first build, from the incremental base of commit ``7472fc6`` (run record
+"Second revision: first build from the base's ECO stage").
+
+Corner timing
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Partition, before
+     - Partition, now
+     - Top, before
+     - Top, now
+   * - Setup WNS, func SS
+     - +3.4
+     - +3.4
+     - +13.7
+     - +1.7
+   * - Hold WNS, func FF
+     - +8.0
+     - +8.0
+     - +6.9
+     - **-0.4** (TNS -0.4)
+   * - Hold WNS, shift FF
+     - +9.9
+     - +9.9
+     - +15.7
+     - **-11.5** (TNS -2,675.7)
+   * - Hold WNS, shift SS / TT
+     - not given
+     - +29.3 / +18.2
+     - not given
+     - **-12.9** / **-7.9**
+   * - Router markers after the ECO
+     - 0
+     - 0
+     - 0
+     - 0
+
+The partition comes out as before to 0.1 ps. The top does not: its final
+stage had -30.4 ps of hold at FF in shift mode (TNS -8,212) and -11.9 ps in
+the functional mode; the ECO stage repairs the functional mode only and left
+both the figures above.
+
+Cause of the shift-mode miss
+----------------------------
+
+The misses are port paths: inputs into the dispatch registers at the west
+edge (``u_dispatchN.count_q``, ``ready_q``) and the north inputs that run
+through the top into the partitions' ``res_data`` and ``res_info`` pins
+(about 1,400 of the 1,512 listed endpoints). Their minimum input delay is
+0 from the register that the port budget helper picks nearest the mean
+clock arrival, and that pick differs between the modes:
+
+- functional, FF: ``u_dispatch5.tail_q[93]``; shift, FF:
+  ``u_counters.events_q[11]``, whose early clock arrival is 372.9 ps
+  against 439.7 ps at the capturing dispatch register.
+- A session of ``flow/arrival_by_unit.tcl`` on this layout at FF
+  (``SETUP=eco/grf_top/setup.tcl STAGE=7_eco CORNER=FF``; mean late arrival
+  of ``core_clk`` at the top's flops, by unit) counts 10,757 flops at a mean of 446.8 ps in
+  the functional mode, but 1,126 flops at 425.0 ps in shift mode: the
+  dispatch, return and relay buffers, which stand behind clock gates and
+  arrive later (448 to 493 ps), are nearly all left out of the shift-mode
+  population, and the counters (419 ps) and the send unit (426 ps) remain.
+  Its mean is the late arrival at one corner, not the helper's own
+  measure, which the pick above comes from.
+
+So the shift mode counts its port budgets from a register about 22 ps
+earlier than the functional mode does, and the layout flow, which times and
+repairs the functional mode only, never sees it. In the base the two picks
+lie close (``u_return_relay2`` and ``u_send``), and the base's shift-mode
+hold is +3.7 ps; in the first build of the revision it was +15.7 ps.
+
+Not fixed here: the fix belongs to the revision's layout scripts (a hold
+pass in shift mode on the port paths, checked against functional setup, or
+a tree that brings the ungated flops to the gated ones' arrival), and the
+revision's whole runs come after the base's.
+
+Other checks on these layouts
+-----------------------------
+
+- ``signoff run signoff/grf_eu_rev2.toml --only frozen`` (own ``--out``):
+  PASS, 3 of 3 items, 285 s.
+- ``make pins-compare``: both levels PASS. Partition: 1,223 south pins
+  unchanged, 1,095 north pins in order and 12.150 um lower. Top: 1,187
+  south, 1,358 west and 576 east pins unchanged, 6,570 north pins in order
+  and 12.150 um lower.
+- ``make rev2-grf_eu-equivalence``: EQUIVALENT to the base's ECO netlist,
+  register by register (strict mode, 8 boxes compared at their pins).
+- ``make rev2-grf_top-equivalence``: EQUIVALENT to the base's ECO netlist,
+  register by register (strict mode, the 6 partitions boxes compared at
+  their pins).
+- ``signoff run signoff/grf_top_rev2.toml --only frozen`` (own ``--out``):
+  PASS, 3 of 3 items, 448 s.
+- ``make check-bumps``: both top configurations hold the bump rule's
+  points.
+
+Not run: the revision's whole runs, ``make rev2-checks`` and its flat timing.
