@@ -83,10 +83,29 @@ repairs the functional mode only, never sees it. In the base the two picks
 lie close (``u_return_relay2`` and ``u_send``), and the base's shift-mode
 hold is +3.7 ps; in the first build of the revision it was +15.7 ps.
 
-Not fixed here: the fix belongs to the revision's layout scripts (a hold
-pass in shift mode on the port paths, checked against functional setup, or
-a tree that brings the ungated flops to the gated ones' arrival), and the
-revision's whole runs come after the base's.
+Attempt: a shift-mode hold pass in the top's ECO
+------------------------------------------------
+
+One attempt was run and not kept. After the repair and the sizing of the
+fabric's repeaters, the revision's top ECO read the shift SDC with the
+registers that the final stage's shift timing had picked at FF, listed
+every endpoint under 8 ps of hold (2,171), read the functional SDC again
+and put delay cells in front of each endpoint (the ECO's own
+``mend_hold_endpoints``, at the pin, 1 to 6 cells) as long as functional
+setup kept 8 ps. It mended 2,170 endpoints with 2,371 cells, but the router
+then ended with 21,582 markers (shorts, end-of-line and cut spacing), every
+one within 100 um of the die's south-west corner: the dispatch inputs'
+delay cells join those that the repair already put beside the dispatch
+registers at the west edge, where the buses enter. The script change was
+reverted, and the revision's top in the build folder is left at that failed
+ECO stage until the next build.
+
+Next attempts, not run: hold cells for the partitions' north pins only,
+which routed without markers in the north strip; for the dispatch inputs,
+the repair's own routed hold pass with the shift need folded into its
+margin, or a clock tree that brings the ungated flops to the gated ones'
+arrival, so that both modes pick the same reference. The revision's whole
+runs come after the base's.
 
 Other checks on these layouts
 -----------------------------
@@ -100,8 +119,8 @@ Other checks on these layouts
 - ``make rev2-grf_eu-equivalence``: EQUIVALENT to the base's ECO netlist,
   register by register (strict mode, 8 boxes compared at their pins).
 - ``make rev2-grf_top-equivalence``: EQUIVALENT to the base's ECO netlist,
-  register by register (strict mode, the 6 partitions boxes compared at
-  their pins).
+  register by register (strict mode, the six partitions as boxes compared
+  at their pins).
 - ``signoff run signoff/grf_top_rev2.toml --only frozen`` (own ``--out``):
   PASS, 3 of 3 items, 448 s.
 - ``make check-bumps``: both top configurations hold the bump rule's
