@@ -83,10 +83,10 @@ repairs the functional mode only, never sees it. In the base the two picks
 lie close (``u_return_relay2`` and ``u_send``), and the base's shift-mode
 hold is +3.7 ps; in the first build of the revision it was +15.7 ps.
 
-Attempt: a shift-mode hold pass in the top's ECO
-------------------------------------------------
+Attempts: a shift-mode hold pass in the top's ECO
+-------------------------------------------------
 
-One attempt was run and not kept. After the repair and the sizing of the
+Two attempts were run and not kept. After the repair and the sizing of the
 fabric's repeaters, the revision's top ECO read the shift SDC with the
 registers that the final stage's shift timing had picked at FF, listed
 every endpoint under 8 ps of hold (2,171), read the functional SDC again
@@ -99,6 +99,17 @@ delay cells join those that the repair already put beside the dispatch
 registers at the west edge, where the buses enter. The script change was
 reverted, and the revision's top in the build folder is left at that failed
 ECO stage until the next build.
+
+A second attempt, also not kept, gave the shift-mode hold to the routed
+repair, which places and routes its own changes: after the fabric's sizing
+the ECO read the shift SDC with the final stage's shift picks at FF and ran
+two rounds of the repair on hold (8 ps margin). Its first round found 2,169
+endpoints, left 31,866 router markers, and undid 10,606 of its cells
+(RCX-0953), keeping hold at -12.4 ps; its second round inserted 672 hold
+buffers and the router's markers grew from 63,610 to 78,253 over three
+passes, so the run was stopped. The crowding is the same: the south-west
+corner, where the dispatch buses enter and the functional repair's delay
+cells already stand.
 
 Next attempts, not run: hold cells for the partitions' north pins only,
 which routed without markers in the north strip; for the dispatch inputs,

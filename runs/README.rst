@@ -171,3 +171,5 @@ Records:
 - Top ECO, grid and scan_mode net
 - Second revision: first build from the base's ECO stage
 - Clean rebuild of both levels
+- Base sign-off chain (``make signoff``)
+- Second revision rebuilt on the clean base
