@@ -77,6 +77,19 @@ clock arrival, and that pick differs between the modes:
   Its mean is the late arrival at one corner, not the helper's own
   measure, which the pick above comes from.
 
+Why the gated flops drop out: in shift mode ``scan_en`` is held at 1, and
+it drives the test enable (SE) of every clock gate. A session of
+``flow/icg_arcs.tcl`` on the base's top (``LEVEL=grf_top STAGE=7_eco
+CORNER=FF GATE=u_dispatch0.u_head_gate.u_icg``) shows the timer then
+disabling the gate's unconditioned CLK to GCLK arc (``CLK GCLK constant
+SE=1`` in its disabled edges): GCLK keeps a falling arrival (5,385 ps) but
+has no rising one (-INF), against 362.4 ps in the functional mode. The
+rising-edge flops behind every clock gate therefore have no clock in shift
+mode, in the layout's timing and, as the port reference it picks shows, in
+sign-off's, so their shift paths are not timed in shift mode at either
+revision. The same cells and mode stand in the partition; it was not
+probed there.
+
 So the shift mode counts its port budgets from a register about 22 ps
 earlier than the functional mode does, and the layout flow, which times and
 repairs the functional mode only, never sees it. In the base the two picks
