@@ -21,16 +21,16 @@ grf_top,bench_throughput_pct_eu2,100
 grf_top,bench_throughput_pct_eu3,100
 grf_top,bench_throughput_pct_eu4,100
 grf_top,bench_throughput_pct_eu5,100
-grf_top,cell_area_um2,9110.42
+grf_top,cell_area_um2,10106.5
 grf_top,core_area_um2,385615
 grf_top,die_area_um2,388853
 grf_top,excepted_endpoints,292
 grf_top,exceptions,24
-grf_top,hold_slack_ns,0.000181
+grf_top,hold_slack_ns,0.00056
 grf_top,max_delays_ns,15.833
 grf_top,period_ns,0.833
-grf_top,power_mw,43.5795
-grf_top,setup_slack_ns,0.004463
+grf_top,power_mw,604.699
+grf_top,setup_slack_ns,0.000311
 grf_top,synth_cells,25130
 grf_top,timed_endpoints,71308
-grf_top,wire_length_um,3.76289e+06
+grf_top,wire_length_um,3.77509e+06
