@@ -151,10 +151,23 @@ of wire for six flops. A session at TT on the same layout gives that pin
 has 74.7 ps. The earlier layouts had no such leaf, so the check passed
 there.
 
-Fix, in the top's ECO stage (``flow/grf_top/eco.tcl``): after the hand
-sizing, a leaf whose worst clock pin passes 65 ps at SS (about 53 ps at TT,
-from that net's ratio of the two corners) gets its driver one size up at a
-time, while the pin stays over the bar.
+Attempted fix, in the top's ECO stage (not kept): after the hand sizing, a
+leaf whose worst clock pin passes 65 ps at SS (about 53 ps at TT, from that
+net's ratio of the two corners) gets its driver one size up at a time,
+while the pin stays over the bar. Rebuilt from the chain's final stage, the
+ECO took that leaf alone from BUFx8 to BUFx12f (the session's own slew at
+SS from 69.1 to 56.2 ps); no other cell changed type, and the router ended
+with no marker. But hold broke: corner timing -22.7 ps at FF and -8.7 ps at
+TT in the functional mode (setup +0.3 ps at SS and shift hold +3.9 ps as
+before), at the scan inputs of ``u_return_relay5.valid_q`` and
+``credit_q`` from ``u_return_relay5.data_q[403]`` and ``[174]``, launched
+at 363 ps and captured at 454 ps. ``signoff run signoff/grf_top.toml
+--only clocks,slack -j 8`` (own ``--out``) on that layout measured the same:
+hold -22.677 ps at FF and -8.689 ps at TT, 4 of 29,642 endpoints. Those
+flops are not on the resized leaf; the rebuild also ran with four layout
+threads where the chain used eight, and which of the two moved those scan
+paths was not traced before the session's landing time, so the change was
+reverted; the miss stands in ``signoff/pending`` with its figure.
 
 Flat timing
 -----------
@@ -184,11 +197,17 @@ netlist and parasitics:
 The miss is a path inside the top, ``u_send_relay0.data_q[347]`` to
 ``u_send.data_q[347]``, whose launch clock is 716.2 ps and capture clock
 571.0 ps in the flat netlist; the corner timing and sign-off give that
-endpoint +0.3 ps. The top's ECO sized up repeaters on the fabric's
+endpoint +0.3 ps. The top's ECO sizes up repeaters on the fabric's
 endpoints alone, and this endpoint, at 0.0 ps in the final stage, kept the
-margin that the repair left it. The ECO now sizes the repeaters of every
-listed endpoint except the dispatch units' (where a sized buffer found no
-room) and the partitions' pins.
+margin that the repair left it. One attempt, not kept, took every listed
+endpoint except the dispatch units' (where a sized buffer found no room)
+and the partitions' pins: setup rose to +5.2 ps at SS in the corner timing,
+among its 50 sized cells were four of the repair's hold buffers, and hold
+at FF fell to -22.7 ps at the same ``u_return_relay5`` scan inputs as in the
+clock attempt above. That attempt held the clock-leaf sizing too, and both
+were built with four layout threads where the chain used eight, so which
+change moved those scan paths is not known. The miss of flat timing stays
+listed.
 
 Own checks
 ----------
@@ -202,4 +221,5 @@ partition within 27.1 ps of the top's flops (limit 30 ps), with 89.4 ps of
 skew over both levels. ``make check-pins-cases`` passed its three cases.
 
 Not run in this chain: the second revision (its own chain) and the hand-off
-views.
+views. The top in this machine's working build folder is the last attempt's
+layout, not the committed flow's; the clean clone's build holds the chain's.
