@@ -430,7 +430,8 @@ fails, and writes each step's start, duration and exit code to
 A whole run of one ASAP7 level takes about 30 GB, so no two whole runs
 overlap on a 47 GB machine, and four of them add up to about nine hours. One
 command over both revisions would outlast a working session, so there is one
-chain per revision, each of about five hours. Within a chain the top's
+chain per revision, each of about five hours or less (the base's first
+chain took 4 hours 7 minutes). Within a chain the top's
 layout build, which needs only the partition's views, runs beside the
 partition's whole run. The whole runs use ``--record``, so the sign-off
 record in ``runs/signoff.csv`` holds the figures of the runs that signed off.

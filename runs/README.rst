@@ -138,6 +138,24 @@ partitions.
      - 0
      - 0
      - 12,348 (SIGNOFF PASS)
+   * - sign-off chain (``make signoff``, commit ``c4c1776``)
+     - ``grf_eu``
+     - ECO (GDS)
+     - +2.471 (sign-off)
+     - 0
+     - +8.012 (FF, sign-off)
+     - 0
+     - 0
+     - 12,348 (SIGNOFF PASS)
+   * - sign-off chain (``make signoff``, commit ``c4c1776``)
+     - ``grf_top``
+     - ECO (GDS)
+     - +0.311 (sign-off), -0.2 (flat)
+     - 0
+     - +0.560 (FF, sign-off)
+     - 0
+     - 0
+     - 10,107 (SIGNOFF FAIL: clocks)
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
