@@ -15,8 +15,11 @@ count_cells = $(SYNTH) counts $(addprefix --lib ,$(2)) --top $(1) -o $(4) $(3)
 
 # PLACE AND ROUTE
 # $(call layout,SCRIPT,LOG) runs an OpenROAD Tcl script from the project's root, on eight threads.
+# laypnr's placement, repair and routing come out differently at another thread count, so every build, check
+# and fix attempt lays out on the same eight: the count is fixed here, and a value given on make's command
+# line or in the environment is overridden.
 PNR = laypnr
-PNR_THREADS ?= 8
+override PNR_THREADS := 8
 layout = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 
 # PICTURES
