@@ -284,7 +284,7 @@ $(3)/$(1)/$(2)_corner_timing.rpt: $(3)/$(1)/$(2).spef flow/corner_timing.tcl con
 	done; \
 	[ $$$$status -eq 0 ] || exit 1; \
 	for report in $(3)/$(1)/$(2)_corner_timing/*_??.rpt; do \
-		printf '%s %s\n' "$$$$(basename $$$$report .rpt)" "$$$$(grep -E '^(setup|hold)_(wns|tns)_ps' $$$$report | tr '\n' ' ')"; \
+		printf '%s %s\n' "$$$$(basename $$$$report .rpt)" "$$$$(grep -E '^((setup|hold)_(wns|tns)_ps|clock_pin_slew_ps)' $$$$report | tr '\n' ' ')"; \
 	done > $$@
 	@cat $$@
 endef

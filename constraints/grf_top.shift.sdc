@@ -10,8 +10,11 @@ set_clock_uncertainty -setup 300 [get_clocks {core_clk fab_clk csr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk csr_clk}]
 
 # MODE
-# Shift mode: the scan enable is held high, so every register loads from its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the scan enable is high at every scan flop, so each loads from its scan input. It is held at the
+# scan flops' SE pins, not at the port: the clock gates take the same enable as their test enable, and with a
+# constant on a gate's SE pin the timer drops the gate's CLK to GCLK arc, which leaves every flop behind the
+# gate without a clock. Left free at the gates, the enable is timed into them as data.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 # Shift mode: test mode holds the synchronized resets inactive.
 set_case_analysis 1 [get_ports scan_mode]
 

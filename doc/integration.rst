@@ -285,6 +285,18 @@ revision's figures will come from its own layout.
 - ``scan_mode`` must be 0 in functional mode, and ``scan_en`` 0 outside
   shift.
 
+Shift-mode constraints hold the scan enable at 1 on the scan flops' ``SE``
+pins, not at the ``scan_en`` port. The clock gates take ``scan_en`` as their
+test enable, and with a constant on a gate's ``SE`` pin the sign-off timer
+(OpenSTA) drops the gate's ``CLK`` to ``GCLK`` arc, although the gate passes
+the clock then; every flop behind a gate would have no clock in shift mode.
+A chip-level shift mode should hold the enable the same way, or check that
+its timer clocks the gated flops. The layout steps time the functional
+constraints with ``scan_en`` left free, so the scan paths between registers,
+gated ones included, get hold repair at every stage in the same pass as the
+functional paths; the port paths of both modes share their minimum budgets
+and, since every flop is clocked in both, their reference register.
+
 Port budgets
 ------------
 
@@ -415,6 +427,14 @@ revision have not been run.
 
 Sign-off runs
 -------------
+
+Every layout build runs its place-and-route sessions on eight threads. The
+tool's placement, repair and routing come out differently at another thread
+count, so the count is fixed in the build (``PNR_THREADS``), and a value given
+on make's command line or in the environment is overridden: a chain, a
+rebuild and a fix attempt then lay out alike, and an attempt is compared only
+with a build at that count. Eight leave room on the 15-core build machine for
+the partition's whole sign-off run beside the top's layout build.
 
 Each revision is signed off by one command from an empty build folder:
 ``make signoff`` for the base and ``make signoff-rev2`` for the second

@@ -10,6 +10,7 @@ read_def $build/$stage.def
 read_spef $build/$stage.spef
 set ::clock_tree_built 1
 foreach mode {func shift} {
+    clear_scan_enable_cases
     read_sdc constraints/grf_top.$mode.sdc
     set groups {}
     foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {

@@ -81,6 +81,35 @@ proc layout_checks::negative_slacks {dir} {
     return $negative
 }
 
+# Register clock pins without a clock in each mode and corner, as the corner timing counted them with the
+# sign-off timer. With the scan enable held at the clock gates' SE pins, that timer drops the gates' CLK to
+# GCLK arcs and every flop behind a gate lands here; the layout tool's timer passes the clock there, so this
+# session can't count them itself. A missing report or figure fails the class.
+proc layout_checks::unclocked_registers {dir} {
+    set names {}
+    foreach mode {func shift} {
+        foreach corner {SS TT FF} {
+            set file $dir/${mode}_$corner.rpt
+            if {![file readable $file]} {
+                error "no corner timing report $file"
+            }
+            set handle [open $file]
+            set text [read $handle]
+            close $handle
+            if {![regexp -line {^unclocked_register_pins (\d+)$} $text -> count]} {
+                error "no count of unclocked register pins in $file"
+            }
+            set listed [regexp -all -line -inline {^unclocked (\S+)$} $text]
+            puts "checks: $mode $corner: $count register clock pins without a clock"
+            if {$count > 0} {
+                lappend names "$mode $corner: $count, such as [lindex $listed 1]"
+            }
+        }
+    }
+    show "unclocked registers" $names
+    return $names
+}
+
 # The check lists each endpoint on an indented line, under a line that gives their number. A name that is
 # no pin or port, or a number that differs, fails the class rather than counting as none. The list also
 # holds input ports that drive nothing and the reset synchronizers' first flops, which a max delay from a
@@ -335,6 +364,7 @@ proc check_layout_result {level report timing_dir drc_report {pending signoff/pe
 
     # Every mode and corner
     layout_checks::record negative_slack [list layout_checks::negative_slacks $timing_dir]
+    layout_checks::record unclocked_registers [list layout_checks::unclocked_registers $timing_dir]
 
     # DATABASE
     layout_checks::record illegal_macros {layout_checks::illegal_macros}
@@ -347,18 +377,19 @@ proc check_layout_result {level report timing_dir drc_report {pending signoff/pe
     # enable leaves every scan flop's enable pin untimed. At the end the func SDC is read again as the stage
     # reads it. The port budgets follow the clock arrival at read time, so they then rest on the extracted
     # wires and can move the slack by a few ps against the stage's timing report.
-    if {[layout_checks::record unmatched_constraints {layout_checks::read_counted constraints/$level.shift.sdc}]} {
-        layout_checks::record unconstrained_endpoints {layout_checks::unconstrained_endpoints shift}
-    } else {
-        dict lappend layout_checks::failures unconstrained_endpoints "shift mode not loaded"
-    }
-    if {[layout_checks::record unmatched_constraints {layout_checks::read_counted constraints/$level.func.sdc}]} {
-        layout_checks::record unconstrained_endpoints {layout_checks::unconstrained_endpoints func}
-    } else {
-        dict lappend layout_checks::failures unconstrained_endpoints "func mode not loaded"
+    foreach mode {shift func} {
+        if {[catch {clear_scan_enable_cases} message]} {
+            dict lappend layout_checks::failures unconstrained_endpoints "$mode mode: $message"
+            continue
+        }
+        if {[layout_checks::record unmatched_constraints [list layout_checks::read_counted constraints/$level.$mode.sdc]]} {
+            layout_checks::record unconstrained_endpoints [list layout_checks::unconstrained_endpoints $mode]
+        } else {
+            dict lappend layout_checks::failures unconstrained_endpoints "$mode mode not loaded"
+        }
     }
     set problems {}
-    if {[catch {read_flow_constraints constraints/$level.func.sdc} message]} {
+    if {[catch {clear_scan_enable_cases; read_flow_constraints constraints/$level.func.sdc} message]} {
         lappend problems "func constraints not restored: $message"
     }
 
@@ -374,6 +405,7 @@ proc check_layout_result {level report timing_dir drc_report {pending signoff/pe
     # Only router markers and negative slack may stand as open items; the other classes always fail.
     foreach {class checks} {
         unconstrained_endpoints {}
+        unclocked_registers {}
         unmatched_constraints {}
         illegal_macros {}
         unconnected_supply {}
@@ -391,7 +423,7 @@ proc check_layout_result {level report timing_dir drc_report {pending signoff/pe
         if {[dict exists $layout_checks::faults $class]} {
             set items [dict get $layout_checks::faults $class]
         }
-        if {$class eq "unconstrained_endpoints"} {
+        if {$class in {unconstrained_endpoints unclocked_registers}} {
             set items [lsort -unique $items]
         }
         set count [llength $items]

@@ -79,6 +79,14 @@ proc read_flow_constraints {sdc} {
     set_false_path -from [get_ports scan_en]
 }
 
+# A session that reads one mode's SDC after another's clears the scan enable's case analysis first, since
+# read_sdc adds to what is set: the functional mode holds the enable at the port, the shift mode at the scan
+# flops' SE pins.
+proc clear_scan_enable_cases {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+}
+
 # REGIONS
 # Repair gives its new buffers the region of the cell that they serve, so that legalization would pull a
 # repeater of a long wire back into that region. Such cells leave their groups before legalization; the

@@ -26,6 +26,36 @@ puts $file [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $file [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $file [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 
+# Register clock pins to which this mode brings no clock, as the sign-off timer sees it: their registers'
+# paths go untimed. The layout tool passes the clock through a gate whose test enable is held at 1, and
+# this timer does not, so only a session of this kind counts them.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts $file "unclocked_register_pins [llength $unclocked]"
+foreach name [lrange $unclocked 0 19] {
+    puts $file "unclocked $name"
+}
+
+# The worst slew at a register clock pin, which sign-off holds at the typical corner.
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+    }
+}
+if {$worst_slew_pin eq ""} {
+    error "corner timing: no slew at any register clock pin"
+}
+puts $file [format "clock_pin_slew_ps %.1f %s" $worst_slew $worst_slew_pin]
+
 # The register that each clock's port delays count from, as the SDC's helper picked it here.
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {

@@ -11,6 +11,7 @@ read_def $build/$stage.def
 read_spef $build/$stage.spef
 set ::clock_tree_built 1
 foreach mode {func shift} {
+    clear_scan_enable_cases
     read_sdc constraints/$level.$mode.sdc
     foreach name {CLK GCLK SE ENA} {
         set pin [get_pins $gate/$name]

@@ -9,7 +9,7 @@ proc listed_endpoints {check reports} {
         set lines [split [string trim [read $file]] \n]
         close $file
         foreach line $lines {
-            if {[regexp {^(stage|setup_|hold_|reference )} $line] && ![regexp {^(setup|hold) \S+ -?[0-9.]+$} $line]} {
+            if {[regexp {^(stage|setup_|hold_|reference |clock_pin_slew_ps |unclocked_register_pins |unclocked )} $line] && ![regexp {^(setup|hold) \S+ -?[0-9.]+$} $line]} {
                 continue
             }
             if {![regexp {^(setup|hold) (\S+) (-?[0-9.]+)$} $line -> kind endpoint slack]} {

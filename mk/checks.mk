@@ -86,7 +86,6 @@ CLOCK_EU_STAGE ?= $(call clock_stage,grf_eu)
 CLOCK_TOP_STAGE ?= $(call clock_stage,grf_top)
 CLOCK_BALANCE_LIMIT_PS ?= 30
 
-check-clock: PNR_THREADS = $(THREADS)
 check-clock:
 	@mkdir -p $(CHECKS)/clock
 	@rm -f $(CHECKS)/clock/grf_eu.txt

@@ -51,7 +51,8 @@ partition_checks() {
 
 # FLOW AT FULL SIZE
 # Both levels go through detailed routing to GDS. The result check of each level fails on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a
+# endpoint, a register clock pin without a clock in some mode and corner, a constraint that matches nothing,
+# an illegal macro, an unconnected supply, an unrouted net, a
 # router marker or negative slack that the list of open items does not hold.
 flow_checks() {
   step grf_eu.flow make grf_eu-final grf_eu-views
