@@ -377,6 +377,11 @@ proc check_layout_result {level report timing_dir drc_report {pending signoff/pe
     # enable leaves every scan flop's enable pin untimed. At the end the func SDC is read again as the stage
     # reads it. The port budgets follow the clock arrival at read time, so they then rest on the extracted
     # wires and can move the slack by a few ps against the stage's timing report.
+    # The stage's false path from the scan enable goes first, since read_sdc keeps it: the shift mode
+    # times the enable into the clock gates' SE pins.
+    if {[catch {unset_path_exceptions -from [get_ports scan_en]} message]} {
+        dict lappend layout_checks::failures unconstrained_endpoints "false path from scan_en not reset: $message"
+    }
     foreach mode {shift func} {
         if {[catch {clear_scan_enable_cases} message]} {
             dict lappend layout_checks::failures unconstrained_endpoints "$mode mode: $message"
