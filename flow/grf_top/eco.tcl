@@ -24,12 +24,13 @@ report_stage_timing $build/7_eco_before_timing.rpt
 # their registers at the west edge, where the buses enter, and a route of our own there did not close.
 # Its own extraction reads the wires a few ps apart from sign-off's: with 4 ps of hold and no setup
 # margin asked, hold ended 3.4 ps short at FF and the fabric stages 2.4 ps short at SS by sign-off's
-# timing, so both margins are 8 ps now. The top's rows are under a tenth full, so setup repair may spend
-# area freely.
+# timing, so both margins were 8 ps; with a setup margin of 8 ps one send register still ended 0.3 ps over
+# at SS by sign-off's timing, so setup now asks 12. The top's rows are under a tenth full, so setup repair
+# may spend area freely.
 remove_fillers
 allow_setup_area 50
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 4 8 0 8
+repair_routed 4 8 0 12
 restrict_cells
 
 # The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are
@@ -41,6 +42,18 @@ set setup_ends [dict filter [listed_endpoints setup [list $build/6_final_corner_
 set before [placed_cells]
 global_route -start_incremental
 upsize_path_buffers $setup_ends 3
+
+# LISTED HOLD ENDPOINTS
+# The routed repair judges hold by this session's reading, which put two dispatch inputs of EU 1 some 8 ps
+# better than the final stage's corner timing did (u_dispatch1.tail_q[24] -6.7 ps at FF there, met here),
+# so it left them. Every endpoint that the corner timing lists under 4 ps of hold, in either mode and at any
+# corner, gets delay cells beside its register until it has gained, as read here, what it lacks of 4 ps;
+# a cell that would take its setup under 8 ps is taken out again. About two dozen endpoints qualify.
+set hold_ends [listed_endpoints hold [glob $build/6_final_corner_timing/*_??.rpt]]
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+set hold_mended [mend_hold_endpoints $hold_ends 4 8]
+restrict_cells
+puts "eco: $hold_mended listed hold endpoints mended"
 release_repair_cells
 place_changes $before
 global_route -end_incremental

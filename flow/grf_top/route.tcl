@@ -40,11 +40,21 @@ extract_routed_wires
 report_stage_timing $build/5_route_detailed_timing.rpt
 save_stage $build 5_route_detailed
 
+# ROUTED CLOCK TREE
+# The tree is balanced on estimated wires. Routed, the short branches near the root came out up to 40 ps
+# sooner and the long ones to the far relays a little later, so the top's flops spread from 630 to 711 ps at
+# SS where the tree had left them between 666 and 711, and the worst setup paths ran from a late relay into
+# an early send or return register, with clock paths that part near the root. The tree builder's evening
+# of a routed tree (even_clock_tree) took the core clock's skew from 96 to 84 ps here, but it slows the
+# early leaves by weaker drive: clock-pin slew rose from 57 to 78 ps at SS and 72 ps at TT, over
+# sign-off's 60, so it is not used, and the routed repair below keeps a setup margin instead.
+
 # ROUTED TIMING
 # The repair also moves the clocks of late registers, which puts the top's flops later than the tree
-# left them.
+# left them. Setup is repaired to 10 ps over the aim, which the sign-off timer and a rebuild then cannot
+# take below 5 ps.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 6 0 1
+repair_routed 6 0 1 10
 restrict_cells
 extract_routed_wires
 
@@ -77,7 +87,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 2 8
+repair_routed 2 8 0 10
 restrict_cells
 extract_routed_wires
 report_stage_timing $build/5_route_timing.rpt
