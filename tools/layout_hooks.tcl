@@ -7,13 +7,6 @@ proc build_clock_tree {skew slew args} {
     clock_tree_synthesis -max_skew $skew -max_slew $slew {*}$args
 }
 
-# laypnr's repair_clock_tree evens out a standing tree to a skew and slew bound; on a routed design it
-# reroutes and extracts what it changed itself, in rounds that it keeps clock by clock only where they pay.
-# ARGS go to it as they stand (-rounds, -route_args).
-proc even_clock_tree {skew slew args} {
-    repair_clock_tree -max_skew $skew -max_slew $slew {*}$args
-}
-
 # REPAIR SETTINGS
 # Area that setup repair may spend on each percent of the period it gains (set_opt_config -area_per_period),
 # and how hard it works at it (set_effort normal or high).
