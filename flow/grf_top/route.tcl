@@ -44,8 +44,8 @@ save_stage $build 5_route_detailed
 # The tree is balanced on estimated wires. Routed, the short branches near the root came out up to 40 ps
 # sooner and the long ones to the far relays a little later, so the top's flops spread from 630 to 711 ps at
 # SS where the tree had left them between 666 and 711, and the worst setup paths ran from a late relay into
-# an early send or return register, with clock paths that part near the root. The tree builder's evening
-# of a routed tree (even_clock_tree) took the core clock's skew from 96 to 84 ps here, but it slows the
+# an early send or return register, with clock paths that part near the root. The layout tool's evening
+# of a routed tree took the core clock's skew from 96 to 84 ps here, but it slows the
 # early leaves by weaker drive: clock-pin slew rose from 57 to 78 ps at SS and 72 ps at TT, over
 # sign-off's 60, so it is not used, and the routed repair below keeps a setup margin instead.
 
