@@ -37,6 +37,14 @@ open_layout = $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2
 # Six corner timing sessions run side by side, on two threads each.
 open_layout_threads = $(OPENROAD) -exit -no_splash -threads 2 $(1) > $(2) 2>&1
 
+# OPEN TIMER
+# $(call open_timer,SCRIPT,LOG) runs a Tcl script in OpenSTA's own shell, the timing engine of sign-off, on two
+# threads. Flat timing of the whole block runs there: on the same top layout and reference register, laypnr
+# read setup at an output against the port reference register's early clock arrival (scan_out[8] at -1.6 ps)
+# where sign-off's timer reads its late one (+69.3 ps).
+STA = sta
+open_timer = $(STA) -no_splash -exit -threads 2 $(1) > $(2) 2>&1
+
 # STREAM
 # $(call stream,TOP,DEF,LEFS,GDS,EMPTY_CELLS,OUT,LOG) merges a DEF with the layouts of its cells in KLayout,
 # through the open flow's merge script and the platform's layer map. The technology file is made beside the
