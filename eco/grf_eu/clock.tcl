@@ -21,10 +21,11 @@ repair_design -max_wire_length 100
 
 # CLOCK TREE
 # Skew is bounded because port budgets count from the mean arrival, and sign-off holds the registers of
-# port paths within 30 ps of it. A slew of 70 ps at the slow corner stays under sign-off's 60 ps at the
-# typical one.
+# port paths within 30 ps of it. Slew at the clock pins is held to 60 ps at the slow corner, as in the base,
+# which the tree builder aims at four fifths of, so that routed leaves keep margin under sign-off's 60 ps at
+# the typical corner.
 set sram_clocks [detach_macro_clocks $sram clk]
-build_clock_tree 30 70
+build_clock_tree 30 60 -max_sink_slew 60
 estimate_parasitics -placement
 
 # The SRAMs are clocked 10 ps ahead of the registers, which eases their 50 ps of hold a little and gives

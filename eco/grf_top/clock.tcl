@@ -18,7 +18,8 @@ set_wire_rc -clock -layer M5
 # delay that the 5% derate takes from every path. Unbounded, it drove the western branches through nets of
 # 250 to 400 um, whose extracted delay put those flops 100 ps late once routed. A buffer every 120 um at
 # most keeps the partitions' flops within 20 ps of the top's after routing.
-build_clock_tree 30 70 -distance_between_buffers 120 -root_buf BUFx24_ASAP7_75t_L \
+# Slew at the clock pins is held to 60 ps at the slow corner, as in the base.
+build_clock_tree 30 60 -max_sink_slew 60 -distance_between_buffers 120 -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 release_repair_cells
 detailed_placement

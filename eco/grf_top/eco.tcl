@@ -25,12 +25,12 @@ report_stage_timing $build/7_eco_before_timing.rpt
 # their registers at the west edge, where the buses enter, and a route of our own there did not close.
 # Its own extraction reads the wires a few ps apart from sign-off's: with 4 ps of hold and no setup
 # margin asked, hold ended 3.4 ps short at FF and the fabric stages 2.4 ps short at SS by sign-off's
-# timing, so both margins are 8 ps now. The top's rows are under a tenth full, so setup repair may spend
-# area freely.
+# timing, so both margins were 8 ps; setup now asks 12, as in the base. The top's rows are under a tenth
+# full, so setup repair may spend area freely.
 remove_fillers
 allow_setup_area 50
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 4 8 0 8
+repair_routed 4 8 0 12
 restrict_cells
 
 # The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are

@@ -43,9 +43,9 @@ save_stage $build 5_route_detailed
 
 # ROUTED TIMING
 # The repair also moves the clocks of late registers, which puts the top's flops later than the tree
-# left them.
+# left them. Setup is repaired to 10 ps over the aim, as in the base.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 6 0 1
+repair_routed 6 0 1 10
 restrict_cells
 extract_routed_wires
 
@@ -80,7 +80,7 @@ detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_
 # The last round keeps 14 ps of hold. Sign-off counts the input delays from another register near the mean
 # arrival than this session does, and with 8 ps it found the south return inputs 4.8 ps short at FF.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed 2 14
+repair_routed 2 14 0 10
 restrict_cells
 extract_routed_wires
 report_stage_timing $build/5_route_timing.rpt
