@@ -52,7 +52,17 @@ repair_timing -setup
 release_repair_cells
 detailed_placement
 unset_dont_use {HB*xp67_ASAP7_75t_*}
+
+# DISPATCH INPUTS
+# Routed, sign-off's timing read the dispatch inputs' hold up to 25 ps worse than the layout stages did
+# (-17.8 ps at FF on 1,178 inputs, where the route stage's own timing read +6.7 ps), and delay cells added
+# after the route did not fit at the west edge. Their hold is therefore repaired here against inputs that
+# arrive 25 ps sooner than the SDC says, while the west edge still has room; the SDC's delays come back
+# after it.
+set dispatch_in [get_ports {eu*_disp_valid eu*_disp_data[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -25 $dispatch_in
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+read_flow_constraints constraints/grf_top.func.sdc
 restrict_cells
 detailed_placement
 check_placement
