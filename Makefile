@@ -317,7 +317,8 @@ $(foreach level,grf_eu grf_top,$(eval $(call timing_rules,$(level))))
 
 # FLAT TIMING
 # make flat-timing times the routed top with each partition copy as its own netlist and parasitics, at SS and
-# FF in both modes, one session each, into build/flat. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_EU_NETLIST and
+# FF in both modes in the open timer (tools/tools.mk), the two modes of a corner side by side (each session
+# takes about 11 GB), into build/flat. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_EU_NETLIST and
 # FLAT_EU_SPEF name other inputs, such as sign-off's, where {corner} stands for SS or FF, and FLAT_TOP_TIMING the
 # top's corner timing ({mode}, {corner}), whose reference registers the port delays count from. Every session runs,
 # and the target fails if any could not time the block or found negative slack.
@@ -327,11 +328,14 @@ flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for corner in SS FF; do \
+		pids=""; \
 		for mode in func shift; do \
-			FLAT_OUT=$(FLAT_OUT) CORNER=$$corner MODE=$$mode \
-				$(call layout,flow/flat_timing.tcl,$(FLAT_OUT)/$${corner}_$$mode.log) \
-				|| { grep -h "^Error" $(FLAT_OUT)/$${corner}_$$mode.log; status=1; }; \
+			( FLAT_OUT=$(FLAT_OUT) CORNER=$$corner MODE=$$mode \
+				$(call open_timer,flow/flat_timing.tcl,$(FLAT_OUT)/$${corner}_$$mode.log) \
+				|| { echo "flat timing: $$corner $$mode failed"; grep -v "^Warning" $(FLAT_OUT)/$${corner}_$$mode.log | tail -3; \
+					exit 1; } ) & pids="$$pids $$!"; \
 		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
 	exit $$status
 

@@ -459,14 +459,22 @@ record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
 Open items
 ----------
 
-- The top is not yet signed off in one run. Its whole run of commit
-  ``7472fc6`` passed 28 of 29 checks and failed the check of levels only
-  because the partition's run of the same GDS ended later. Its IR drop with
-  the partitions' power counted has been estimated by the flow only (0.90%
-  on VDD, 0.88% on VSS).
-- The second revision is built and met in the corner timing at both levels,
-  its pins compare clean with the base and both levels prove equivalent, but
-  it has had no whole run. Its outline figures above come from its layout;
+- The base is not signed off. The sign-off chain of commit ``c4c1776``
+  signed the partition off and failed the top's clocks check by 0.9 ps of
+  clock-pin slew at one leaf. The layouts built since, with shift-mode
+  constraints that clock every flop, trees built to 60 ps of clock-pin slew
+  at SS and a setup margin in the top's routed repairs, have passed their
+  corner timing in both modes and sign-off's clocks and slack checks at the
+  partition, but have had no whole run.
+- Flat timing runs in OpenSTA's own shell, since the layout tool's timer
+  reads setup at an output against the port reference register's early
+  clock arrival where sign-off reads the late one; on the new layouts it
+  met in both modes at SS and FF.
+- The second revision, rebuilt on the new base, meets its corner timing in
+  both modes at both levels; its top repairs the dispatch inputs' hold at
+  the clock-tree stage against inputs 25 ps early, since the layout tool's
+  own extraction reads their hold some 25 ps better than sign-off. It has
+  had no whole run. Its outline figures above come from its layout;
   its clock figures are not yet given here.
 - ``make handoff`` has been run for the base partition only, on a copy. The
   top's and the revision's views have not been built or checked.

@@ -54,9 +54,20 @@ foreach instance $partitions {
     }
 }
 
-# Fill, decap and tap cells have no timing view and stay empty. Any other such cell is an error.
-set empty [get_cells -hierarchical -quiet -filter {is_hierarchical == false && liberty_cell == NULL &&
-    ref_name !~ FILLER* && ref_name !~ DECAP* && ref_name !~ TAPCELL*}]
+# Fill, decap and tap cells have no timing view and stay empty. Any other such cell is an error. The names of
+# the loaded library cells are matched by hand, since the open timer crashes on a filter by liberty_cell.
+set timed_masters {}
+foreach lib_cell [get_lib_cells */*] {
+    dict set timed_masters [get_name $lib_cell] 1
+}
+set empty {}
+foreach cell [get_cells -hierarchical -quiet -filter {is_hierarchical == false}] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $timed_masters $master] && ![string match FILLER* $master] && ![string match DECAP* $master]
+            && ![string match TAPCELL* $master]} {
+        lappend empty $cell
+    }
+}
 if {[llength $empty]} {
     error "flat: [llength $empty] cells have no timing view, among them [get_full_name [lindex $empty 0]]\
         ([get_property [lindex $empty 0] ref_name])"
@@ -79,8 +90,18 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annot
     error "flat: no parasitic annotation count"
 }
 foreach name [regexp -all -inline {\S+} $names] {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+    # The driver's own pin counts among a net's pins, a port does not. A port's net bears its name.
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set own 1
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set own 0
+        set net [get_nets -quiet $name]
+    } else {
+        error "flat: the unannotated driver $name is neither a pin nor a port"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $own} {
         error "flat: $name drives a net without parasitics"
     }
 }
@@ -159,23 +180,36 @@ proc worst_through {pins delay} {
 set out [open $report a]
 puts $out "\nBoundary worst slack (ps)"
 puts $out [format "%-8s %10s %10s %10s %10s" instance into_setup into_hold out_setup out_hold]
+set worst_copy {}
 foreach instance $partitions {
-    set into [get_pins -of_objects $instance -filter "direction == input"]
-    set out_of [get_pins -of_objects $instance -filter "direction == output"]
-    puts $out [format "%-8s %10s %10s %10s %10s" [get_full_name $instance] [worst_through $into max] \
-        [worst_through $into min] [worst_through $out_of max] [worst_through $out_of min]]
+    set pins [dict create into [get_pins -of_objects $instance -filter "direction == input"] \
+        out [get_pins -of_objects $instance -filter "direction == output"]]
+    set row {}
+    foreach side {into out} {
+        foreach delay {max min} {
+            set slack [worst_through [dict get $pins $side] $delay]
+            lappend row $slack
+            if {$slack ne "none" && (![dict exists $worst_copy $side,$delay] ||
+                    $slack < [lindex [dict get $worst_copy $side,$delay] 0])} {
+                dict set worst_copy $side,$delay [list $slack [dict get $pins $side]]
+            }
+        }
+    }
+    puts $out [format "%-8s %10s %10s %10s %10s" [get_full_name $instance] {*}$row]
 }
 close $out
 
-set into [get_pins -of_objects $partitions -filter "direction == input"]
-set out_of [get_pins -of_objects $partitions -filter "direction == output"]
-foreach {label pins} [list "into the partitions" $into "out of the partitions" $out_of] {
+# The worst paths across the partitions' pins, through the pins of the copy that holds the worst of each
+# kind: the open timer takes minutes for each report through the pins of all six copies.
+foreach {side label} {into "into the partitions" out "out of the partitions"} {
     foreach {delay check} {max setup min hold} {
         set out [open $report a]
         puts $out "\nWorst $check paths $label"
         close $out
-        report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 \
-            -fields {slew cap fanout} -digits 1 >> $report
+        if {[dict exists $worst_copy $side,$delay]} {
+            report_checks -path_delay $delay -through [lindex [dict get $worst_copy $side,$delay] 1] \
+                -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+        }
     }
 }
 

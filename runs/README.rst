@@ -156,6 +156,26 @@ partitions.
      - 0
      - 0
      - 10,107 (SIGNOFF FAIL: clocks)
+   * - shift mode on every flop, 60 ps tree slew (layout and
+       ``--only clocks,slack``)
+     - ``grf_eu``
+     - ECO (GDS)
+     - +6.765 (sign-off)
+     - 0
+     - +7.957 (FF, sign-off, both modes)
+     - 0
+     - 0
+     - not measured (clocks and slack passed)
+   * - shift mode on every flop, tree slew and setup margin (layout,
+       ``--only clocks,slack``, flat timing)
+     - ``grf_top``
+     - ECO (GDS)
+     - +10.655 (sign-off), +10.7 (flat)
+     - 0
+     - +3.337 (FF, sign-off, both modes)
+     - 0
+     - 0
+     - not measured (slack passed; clocks passed but for the stale pending row)
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -191,3 +211,4 @@ Records:
 - Clean rebuild of both levels
 - Base sign-off chain (``make signoff``)
 - Second revision rebuilt on the clean base
+- Shift mode timing every flop, clock-pin slew and setup margin

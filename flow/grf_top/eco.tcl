@@ -44,9 +44,10 @@ global_route -start_incremental
 upsize_path_buffers $setup_ends 3
 
 # LISTED HOLD ENDPOINTS
-# The routed repair judges hold by this session's reading, which put two dispatch inputs of EU 1 some 8 ps
-# better than the final stage's corner timing did (u_dispatch1.tail_q[24] -6.7 ps at FF there, met here),
-# so it left them. Every endpoint that the corner timing lists under 4 ps of hold, in either mode and at any
+# The routed repair judges hold on its own extraction, which put two dispatch inputs of EU 1 some 7 ps
+# better than the final stage's corner timing did (u_dispatch1.tail_q[24] -6.7 ps at FF there; this session
+# reads -6.6 ps on the final stage's parasitics before the repair, which then starts from +0.7 ps), so it
+# left them. Every endpoint that the corner timing lists under 4 ps of hold, in either mode and at any
 # corner, gets delay cells beside its register until it has gained, as read here, what it lacks of 4 ps;
 # a cell that would take its setup under 8 ps is taken out again. About two dozen endpoints qualify.
 set hold_ends [listed_endpoints hold [glob $build/6_final_corner_timing/*_??.rpt]]
