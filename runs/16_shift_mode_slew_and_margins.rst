@@ -282,6 +282,18 @@ log holds 53 warnings that an object 'NULL' was not found, raised after the
 netlists are linked; where in the script they come from was not traced.
 ``signoff/pending`` holds no row now.
 
+Rebuild from the committed flow
+-------------------------------
+
+After the last flow change, both levels were built again from the floorplan
+with the committed scripts (their hook file and comments had changed since
+the builds above): the partition's final and ECO DEFs and its three timing
+models, and the top's final DEF, came out byte for byte equal to the ones
+that these figures come from, and so did the top's ECO DEF and netlist
+(sha256 of the top's ECO DEF ``156d2665...``, of the partition's ``e76d86f2...``). The
+extraction, corner timing and sign-off runs were not repeated on the
+rebuilt files, which equal the timed ones.
+
 Own checks
 ----------
 
