@@ -67,12 +67,14 @@ TARGETS_EU_DEF ?= build/grf_eu/$(TARGETS_STAGE).def
 TARGETS_TOP_DEF ?= build/grf_top/$(TARGETS_STAGE).def
 TARGETS_EU_LEF ?= $(EU)/abstract/grf_eu.lef
 TARGETS_UTILIZATION_PCT ?= 54
+TARGETS_EU_STARTING_CELLS ?=
 TARGET_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*LVT_SS_nldm_2*.lib*)
 
 check-block-targets:
 	@$(PYTHON) scripts/check_targets.py --eu-floorplan $(TARGETS_EU_FLOORPLAN) --eu-placed $(TARGETS_EU_DEF) \
 		--top-placed $(TARGETS_TOP_DEF) --eu-lef $(TARGETS_EU_LEF) --macro-lef $(SRAM_LEF) \
 		--utilization-pct $(TARGETS_UTILIZATION_PCT) \
+		$(addprefix --eu-starting-cells ,$(TARGETS_EU_STARTING_CELLS)) \
 		$(addprefix --liberty ,$(TARGET_LIBS))
 
 # Clock skew and insertion delay of core_clk across both levels, from the latest stage of each that has a
@@ -120,12 +122,14 @@ checks:
 
 # SECOND REVISION
 # The same checks of layout on the revision's builds, at its 57% starting utilization. The RTL checks
-# (reset, proof) are the base's, since the revision keeps its netlist.
+# (reset, proof) are the base's, since the revision keeps its netlist. The starting utilization counts the
+# base's synthesized cells (its floorplan) in the revision's core, as the revision's floorplan sizes its
+# height: the revision starts from the base's ECO netlist, whose repair and tree cells added 236 um2.
 REV2_CHECK_SETTINGS = CHECK_BUILD=build/rev2 CHECKS=build/checks/rev2 \
 	SCAN_EU_NETLIST=build/rev2/grf_eu/7_eco.v SCAN_TOP_NETLIST=build/rev2/grf_top/7_eco.v \
 	TARGETS_EU_FLOORPLAN=build/rev2/grf_eu/2_floorplan.def TARGETS_EU_DEF=build/rev2/grf_eu/3_place.def \
 	TARGETS_TOP_DEF=build/rev2/grf_top/3_place.def TARGETS_EU_LEF=build/rev2/grf_eu/abstract/grf_eu.lef \
-	TARGETS_UTILIZATION_PCT=57
+	TARGETS_UTILIZATION_PCT=57 TARGETS_EU_STARTING_CELLS=build/grf_eu/2_floorplan.def
 
 rev2-checks:
 	@status=0; for check in check-scan check-block-targets check-clock; do \

@@ -86,8 +86,11 @@ def check_slvt(placed, macros):
             f"cells), at most {SLVT_LIMIT_PCT:.0f}%")
 
 
-def check_utilization(floorplan_def, areas, macro_sizes, target):
+def check_utilization(floorplan_def, areas, macro_sizes, target, cells_def=None):
+    """Cells and SRAMs of cells_def (the floorplan's own unless given) over the core rows of floorplan_def."""
     components, rows, units = read_def(floorplan_def)
+    if cells_def:
+        components, _, _ = read_def(cells_def)
     if not rows:
         raise ValueError(f"{floorplan_def} has no rows")
     heights = sorted({y for _, y, _, _ in rows})
@@ -154,10 +157,14 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="Liberty file of standard cells")
     parser.add_argument("--utilization-pct", type=float, default=UTILIZATION_PCT,
                         help="starting utilization of the partition's outline, in percent")
+    parser.add_argument("--eu-starting-cells",
+                        help="DEF whose cells count as the starting cells, if not the floorplan's own: the second "
+                             "revision counts the base's synthesized cells in its own core")
     args = parser.parse_args()
 
     try:
-        for path in [args.eu_floorplan, args.eu_placed, args.top_placed, args.eu_lef] + args.macro_lef + args.liberty:
+        inputs = [args.eu_floorplan, args.eu_placed, args.top_placed, args.eu_lef] + args.macro_lef + args.liberty
+        for path in inputs + ([args.eu_starting_cells] if args.eu_starting_cells else []):
             if not Path(path).is_file():
                 raise ValueError(f"{path} is missing")
         areas = read_liberty_areas(args.liberty)
@@ -171,7 +178,7 @@ def main():
         top_components, _, _ = read_def(args.top_placed)
 
         check_slvt([("grf_eu", eu_components, EU_COPIES), ("grf_top", top_components, 1)], macros)
-        check_utilization(args.eu_floorplan, areas, macro_sizes, args.utilization_pct)
+        check_utilization(args.eu_floorplan, areas, macro_sizes, args.utilization_pct, args.eu_starting_cells)
         check_channels(top_components, eu_size)
         check_cell_count(eu_components, top_components, macros)
     except Exception as error:
