@@ -51,7 +51,11 @@ extract_routed_wires
 
 # PARTITION CLOCK PINS
 # On the routed wires a partition's flops can lie up to 40 ps ahead of the top's. Each such pin gets delay
-# buffers at about 20 ps apiece, which a last repair routes; it leaves the clocks as they are.
+# buffers at about 20 ps apiece, which a last repair routes; it leaves the clocks as they are. The western
+# partition's pin can also come out late: its branch runs the longest trunk wires, which the clock-tree
+# stage's estimate put 27 ps shorter in delay than the route made them (u_eu0 +0.8 ps at the tree, +35.4 ps
+# routed, over the 30 ps that the clock balance check allows). A pin late by more than 15 ps loses the delay
+# buffers that the tree stage put before it, about 30 ps apiece with the pin's load.
 set file [open $partition_views/grf_eu_SS.clock]
 regexp {mean_arrival_ps ([0-9.]+)} [read $file] -> insertion
 close $file
@@ -65,13 +69,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set offset [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $insertion - $target}]
     set count [expr {$offset < -10 ? round(-$offset / 20.0) : 0}]
+    set removed 0
+    while {$offset > 15 + 30 * $removed} {
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -leaf -of_objects \
+            [get_nets -of_objects [get_pins $name/core_clk]] -filter "direction == output"]]
+        if {$driver eq "" || ![string match ${name}_clock_delay* [get_name $driver]]} {
+            break
+        }
+        remove_buffers [get_name $driver]
+        incr removed
+    }
     set box [[$inst findITerm core_clk] getBBox]
     set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.0}]]
     for {set added 0} {$added < $count} {incr added} {
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/core_clk] -location $location \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     }
-    puts [format "clock: %s flops %+.1f ps from the top's mean %.1f ps, %d buffers added" $name $offset $target $count]
+    puts [format "clock: %s flops %+.1f ps from the top's mean %.1f ps, %d buffers added, %d removed" $name \
+        $offset $target $count $removed]
 }
 detailed_placement
 global_route -end_incremental
