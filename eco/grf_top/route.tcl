@@ -61,17 +61,21 @@ regexp {mean_arrival_ps ([0-9.]+)} [read $file] -> insertion
 close $file
 set target [mean_flop_arrival core_clk]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-global_route -start_incremental
+# The partitions are listed first, since a buffer removed below would stay in a list of all instances.
+set partition_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $partition} {
-        continue
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend partition_insts $inst
     }
+}
+global_route -start_incremental
+foreach inst $partition_insts {
     set name [$inst getName]
     set offset [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $insertion - $target}]
     set count [expr {$offset < -10 ? round(-$offset / 20.0) : 0}]
     set removed 0
     while {$offset > 15 + 30 * $removed} {
-        set driver [get_cells -quiet -of_objects [get_pins -quiet -leaf -of_objects \
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects \
             [get_nets -of_objects [get_pins $name/core_clk]] -filter "direction == output"]]
         if {$driver eq "" || ![string match ${name}_clock_delay* [get_name $driver]]} {
             break
