@@ -415,15 +415,45 @@ stage.
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``. ASAP7 has a
        single set of extraction rules, so the three corners come from the same
        extraction, and each name links to ``LEVEL.spef``.
+   * - Model constraints
+     - ``LEVEL_SS.model.sdc``, ``LEVEL_TT.model.sdc``, ``LEVEL_FF.model.sdc``:
+       the functional SDC without its driving cells, from which each model
+       was written
    * - Constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``. They source the sign-off
        command's SDC helper for the port budgets, so they are read where
        that command is installed.
 
-Only the base partition has been through ``make handoff`` so far, on a copy
-of its final stage. Its abstract and three models came out byte for byte
-equal to the views that the flow wrote for the top. The top's views and the
-revision have not been run.
+The constraints count the port delays from a register's clock arrival
+only when the session says that the tree is built: set the Tcl variable
+``clock_tree_built`` to 1 before reading either SDC of a routed level, and
+time with propagated clocks. Without it the SDC helper counts them from the
+ideal clock edge, and hold at the top's dispatch inputs reads some 330 ps
+short at FF.
+
+``make handoff`` then reads every view back once, in the tool that would
+use it (``make handoff-readback-base`` or ``-rev2`` on views already
+gathered), and fails on any that does not load:
+
+- the abstracts in a place-and-route session (OpenROAD), after the
+  technology, the standard cells and the SRAM: outline, signal and supply
+  pins, blocked layers;
+- the layouts in KLayout: one top cell of the level's name, no empty cell
+  but the SRAM's, the extent within the abstract's outline, and six
+  placements of the partition in the top;
+- the netlists, parasitics, both SDCs and the timing models in timing
+  sessions of OpenSTA, at SS, TT and FF in the functional mode and at FF in
+  shift mode. The top's session reads the partition's model of the same
+  corner in place of its netlist. Each session requires a full link, every
+  driver with a load annotated, every register clock pin clocked, and the
+  level's own model to have the netlist's ports by name and direction. Its
+  slacks are written beside, for comparison with the level's corner timing.
+
+The reports go to ``build/handoff/REVISION/readback``. Last, ``make
+handoff`` writes ``runs/handoff_manifest.csv``: name, size and sha256 of
+every file in ``build/handoff``, the commit that gathered them, and for
+each revision the build that made them with its chain log's first and last
+lines. That file is generated and committed; the views are not.
 
 Sign-off runs
 -------------

@@ -80,11 +80,60 @@ handoff_flow_rev2 = rev2-grf_eu-final rev2-grf_eu-views rev2-grf_top-final
 handoff:
 	$(MAKE) $(foreach revision,$(HANDOFF_REVISIONS),$(handoff_flow_$(revision)))
 	$(MAKE) $(addprefix handoff-,$(HANDOFF_REVISIONS))
+	@status=0; for revision in $(HANDOFF_REVISIONS); do $(MAKE) -s handoff-readback-$$revision || status=1; done; \
+	$(MAKE) -s handoff-manifest || status=1; exit $$status
 
 # One layout session at a time: the top's takes several gigabytes.
 .NOTPARALLEL: handoff handoff-base handoff-rev2 $(foreach revision,base rev2,$(addprefix handoff-$(revision)-,$(HANDOFF_LEVELS)))
 
-.PHONY: handoff handoff-base handoff-rev2
+# READ-BACK
+# make handoff-readback-base reads each view of a revision once, in the tool that would use it: the abstracts
+# in a place-and-route session after the technology and the cells (flow/handoff_lef.tcl), the layouts in
+# KLayout against the abstracts' outlines (scripts/handoff_gds.py), and the netlists, parasitics, SDCs and
+# timing models in timing sessions of the open timer (flow/handoff_readback.tcl), the top's with the
+# partition's models in place of its netlist. Each level is timed in the functional mode at each corner and in
+# shift mode at FF, so that every view is read. Reports go to build/handoff/REVISION/readback.
+HANDOFF_READBACK_SESSIONS = SS:func TT:func FF:func FF:shift
+
+handoff-readback-%:
+	@out=$(HANDOFF)/$*/readback; mkdir -p $$out; status=0; \
+	if VIEWS=$(HANDOFF)/$* REPORT=$$out/lef.rpt $(call open_layout,flow/handoff_lef.tcl,$$out/lef.log); \
+	then sed "s/^/PASS hand-off read-back $*: /" $$out/lef.rpt; \
+	else echo "FAIL hand-off read-back $*: abstracts"; grep -v "^\[WARN" $$out/lef.log | tail -3; status=1; fi; \
+	if $(KLAYOUT) -zz -r scripts/handoff_gds.py -rd views=$(HANDOFF)/$* -rd lef_report=$$out/lef.rpt \
+		-rd report=$$out/gds.rpt > $$out/gds.log 2>&1 && [ -s $$out/gds.rpt ]; \
+	then sed "s/^/PASS hand-off read-back $*: /" $$out/gds.rpt; \
+	else echo "FAIL hand-off read-back $*: layouts"; tail -3 $$out/gds.log; status=1; fi; \
+	for level in $(HANDOFF_LEVELS); do \
+		for session in $(HANDOFF_READBACK_SESSIONS); do \
+			corner=$${session%:*}; mode=$${session#*:}; report=$$out/$${level}_$${corner}_$$mode.rpt; rm -f $$report; \
+			if VIEWS=$(HANDOFF)/$* LEVEL=$$level CORNER=$$corner MODE=$$mode REPORT=$$report \
+				$(call open_timer,flow/handoff_readback.tcl,$$out/$${level}_$${corner}_$$mode.log) && [ -s $$report ]; \
+			then echo "PASS hand-off read-back $*: $$level $$corner $$mode:" \
+				$$(grep -h "^cells\|^drivers_without\|^model_ports\|_wns_ps" $$report | tr '\n' ' '); \
+			else echo "FAIL hand-off read-back $*: $$level $$corner $$mode"; \
+				grep -v "^Warning" $$out/$${level}_$${corner}_$$mode.log | tail -3; status=1; fi; \
+		done; \
+	done; \
+	exit $$status
+
+# MANIFEST
+# Name, size and sha256 of every view, with the commit of the tree that gathered them and the chain log of each
+# revision's build (its first and last lines, if newer than the build's top), into runs/handoff_manifest.csv, which is committed.
+HANDOFF_MANIFEST ?= runs/handoff_manifest.csv
+handoff_chain_log = $(if $(filter base,$(1)),$(BASE_BUILD)/signoff/base_steps.log,$(dir $(REV2_BUILD))signoff/rev2_steps.log)
+# A chain log older than the level's ECO stage belongs to an earlier build and is not named.
+handoff_source = $(1)="the ECO stage in $(call revision_build,$(1)), $$(log=$(call handoff_chain_log,$(1)); \
+	if [ -f $$log ] && [ $$log -nt $(call revision_build,$(1))/grf_top/7_eco.odb ]; \
+	then echo "whose chain log reads: $$(head -1 $$log); $$(tail -1 $$log)"; \
+	else echo "built outside a sign-off chain"; fi)"
+
+handoff-manifest:
+	@commit=$$(git rev-parse --short HEAD); [ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit with changes"; \
+	$(PYTHON) scripts/handoff_manifest.py --views $(HANDOFF) --commit "$$commit" \
+		$(foreach revision,$(HANDOFF_REVISIONS),--source $(call handoff_source,$(revision))) $(HANDOFF_MANIFEST)
+
+.PHONY: handoff handoff-base handoff-rev2 handoff-manifest
 
 # PIN COMPARISON
 # make pins-compare holds the pins of each level of the second revision to the base: west, east and south
