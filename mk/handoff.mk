@@ -19,8 +19,10 @@ saved_stage = $(or $(notdir $(basename $(lastword $(wildcard $(1)/6_final.odb $(
 handoff_stage = $(or $(HANDOFF_STAGE),$(call saved_stage,$(1)))
 
 # The flow's files are read, never made from here: naming them as prerequisites would rebuild stages.
+# A stage's parasitics or stream older than its database belong to an earlier build of it.
 define handoff_stamp
 @for file in $(1); do [ -f $$file ] || { echo "FAIL hand-off: no $$file"; exit 1; }; done
+@for file in $(2).spef $(2).gds; do [ ! $$file -ot $(2).odb ] || { echo "FAIL hand-off: $$file is older than $(2).odb"; exit 1; }; done
 $(call write_stamp,$(1),$(2))
 endef
 

@@ -77,7 +77,7 @@ rev2-grf_eu-floorplan: $(REV2_EU)/2_floorplan.odb
 rev2-grf_eu-place: $(REV2_EU)/3_place.odb
 rev2-grf_eu-cts: $(REV2_EU)/4_cts.odb
 rev2-grf_eu-route: $(REV2_EU)/5_route.odb
-rev2-grf_eu-final: $(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.gds
+rev2-grf_eu-final: $(REV2_EU)/7_eco.odb $(REV2_EU)/7_eco.gds $(REV2_EU)/7_eco.spef $(REV2_EU)/7_eco_corner_timing.rpt
 rev2-grf_eu-views: $(REV2_EU_VIEW_FILES)
 
 .PHONY: rev2-grf_eu-floorplan rev2-grf_eu-place rev2-grf_eu-cts rev2-grf_eu-route rev2-grf_eu-final \
@@ -139,7 +139,9 @@ rev2-grf_top-floorplan: $(REV2_TOP)/2_floorplan.odb
 rev2-grf_top-place: $(REV2_TOP)/3_place.odb
 rev2-grf_top-cts: $(REV2_TOP)/4_cts.odb
 rev2-grf_top-route: $(REV2_TOP)/5_route.odb
-rev2-grf_top-final: $(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.gds
+# The ECO stage's extraction and corner timing come with it, since the revision's checks, flat timing and
+# hand-off read them; without them a rebuilt layout left the last build's parasitics beside its new netlist.
+rev2-grf_top-final: $(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.gds $(REV2_TOP)/7_eco.spef $(REV2_TOP)/7_eco_corner_timing.rpt
 
 .PHONY: rev2-grf_top-floorplan rev2-grf_top-place rev2-grf_top-cts rev2-grf_top-route rev2-grf_top-final
 
