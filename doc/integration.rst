@@ -12,8 +12,10 @@ floorplan is not yet approved. The base is built from the RTL. The second
 revision (``rev2``) lays out the base's frozen netlist again in a shorter
 partition, with only repair buffering and resizing changed, so that the
 execution-pipe row gets a strip along the north edge. The top is shorter by
-the same amount. The revision's outline and north pin y below are
-those of its first layout, built from the base of commit ``7472fc6``.
+the same amount. The revision's outline and north pin y below are those
+of its current layout (run record "Second revision's own checks, clock
+balance and the hand-off views"); its floorplan has not changed since its
+first layout.
 
 Outline
 -------
@@ -63,12 +65,13 @@ edges. M5 pins (0.024 by 0.084 um) and M4 pins (0.084 by 0.024 um) are
 
 West, east and south pins keep their exact positions in the revision. North
 pins keep their order and x, and move down with the edge. ``make
-pins-compare`` checks this on the saved layouts of both revisions (the final
+pins-compare`` checks this on the saved layouts of both revisions (the ECO
 stage, or ``PINS_STAGE=2_floorplan``). The partition's supply pins are checked
 for presence only, since the M6 straps are laid again in a shorter die. The
-revision's first partition floorplan passes this check against the base's
-floorplan, with its north pins 12.150 um lower. No other stage of the revision
-has been compared yet.
+ECO stages of both levels pass it (same run record): in the partition 1,223
+south pins unchanged and 1,095 north pins in order, 12.150 um lower; in the
+top 1,187 south, 1,358 west and 576 east pins unchanged and 6,570 north pins
+in order, 12.150 um lower.
 
 Partition
 ^^^^^^^^^
@@ -249,32 +252,43 @@ Clocks and resets
    * - Clock
      - Entry
      - Reaches
-     - Insertion delay (ps)
+     - Insertion delay, base (ps, SS)
+     - Insertion delay, rev2 (ps, SS)
    * - ``core_clk``
      - top, south edge, x 584.508 um
      - the spine and each partition's ``core_clk`` pin (its south edge,
        x 94.380 um)
-     - top: 340.7 to 364.5 at the partitions' clock pins, 658.6 to 717.2 at
-       the top's flops (mean 679.8), all at SS. Partition: mean 329.9 at SS
-       behind its pin (248.9 at TT, 202.6 at FF)
+     - partitions' clock pins 309.7 to 333.2; top's flops 576.6 to 642.8
+       (mean 602.8); partition's flops behind its pin: mean 294.0 (219.4 at
+       TT, 178.1 at FF)
+     - partitions' clock pins 386.3 to 402.5; top's flops 625.4 to 703.7
+       (mean 659.4); partition's flops behind its pin: mean 274.1 (203.0 at
+       TT, 163.8 at FF)
    * - ``fab_clk``
      - top, west edge, y 10.256 um
      - the two fabric stages only
-     - 332.6 to 604.3
+     - 518.8 to 608.7
+     - 526.7 to 610.7
    * - ``csr_clk``
      - top, south edge, x 584.604 um
      - the register port
-     - 31.4 to 60.6
+     - 50.6 to 60.0
+     - 49.8 to 58.9
 
-The ``core_clk`` figures come from the clock check (``make check-clock``) on
-the ECO stages of commit ``7472fc6``, at SS; the ``fab_clk`` and ``csr_clk``
-figures from the final timing report of layout ``8ff8459``, over the slow and
-fast corners. The partition's timing models give only the earliest and latest
-arrival behind its clock pin, so its mean arrival at the flops is written
-beside each model. The top balances its trunk to each
-partition's clock pin against that mean, so that the mean arrival at each
-partition's flops lies within 30 ps of the mean at the top's own flops. The
-revision's figures will come from its own layout.
+Where the figures come from: ``core_clk`` from the clock check (``make
+check-clock``, and ``make rev2-checks`` for the revision) on the ECO stages
+with their extracted wires; the partition's means from the mean-arrival file
+beside each of its timing models; ``fab_clk`` and ``csr_clk`` from the
+rising-edge clock latency of flat timing at SS for the base and of the
+hand-off read-back of the revision's top at SS. The base's layouts are those
+of the base's sign-off chain (run record "Base sign-off chain on the rebuilt
+layouts"), the revision's those of the run record "Second revision's own
+checks, clock balance and the hand-off views". The partition's timing models
+give only the earliest and latest arrival behind its clock pin, so its mean
+arrival at the flops is written beside each model. The top balances its
+trunk to each partition's clock pin against that mean, so that the mean
+arrival at each partition's flops lies within 30 ps of the mean at the top's
+own flops: +0.9 to +24.5 ps in the base, +1.0 to +17.2 ps in the revision.
 
 - ``core_clk``, ``fab_clk`` and ``csr_clk`` are asynchronous to each other.
   The block's constraints bound every crossing by ``set_max_delay

@@ -173,6 +173,7 @@ puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $out ""
 close $out
+report_clock_latency -digits 1 >> $report
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
 puts "read-back: $level $corner $mode written to $report"
