@@ -39,6 +39,12 @@ set setup_ends [listed_endpoints setup [list $build/6_final_corner_timing/func_S
 set before [placed_cells]
 global_route -start_incremental
 upsize_path_buffers $setup_ends 3
+
+# SLEW MARGIN
+# As in the base: sign-off's timer read a send register's D pin 0.08 ps over its 320 ps slew limit at SS
+# where the routed repair's own extraction found none broken, so limits are repaired once more with 5% of
+# each slew limit in hand.
+repair_design -slew_margin 5
 release_repair_cells
 place_changes $before
 global_route -end_incremental

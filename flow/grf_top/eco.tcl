@@ -43,6 +43,12 @@ set before [placed_cells]
 global_route -start_incremental
 upsize_path_buffers $setup_ends 3
 
+# SLEW MARGIN
+# Sign-off's timer read 320.08 ps of slew at SS on a send register's D pin (u_send_relay3.data_q[309]), over
+# the cell's 320 ps, where the routed repair, on its own extraction, had found no limit broken. Limits are
+# repaired once more with 5% of each slew limit in hand, which that extraction's few ps can't cross.
+repair_design -slew_margin 5
+
 # LISTED HOLD ENDPOINTS
 # The routed repair judges hold on its own extraction, which put two dispatch inputs of EU 1 some 7 ps
 # better than the final stage's corner timing did (u_dispatch1.tail_q[24] -6.7 ps at FF there; this session
