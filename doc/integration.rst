@@ -494,8 +494,8 @@ fails, and writes each step's start, duration and exit code to
 A whole run of one ASAP7 level takes about 30 GB, so no two whole runs
 overlap on a 47 GB machine, and four of them add up to about nine hours. One
 command over both revisions would outlast a working session, so there is one
-chain per revision, each of about five hours or less (the base's first
-chain took 4 hours 7 minutes). Within a chain the top's
+chain per revision, each of about five hours or less (the base's last
+chain took 4 hours 24 minutes, 53 of them flat timing). Within a chain the top's
 layout build, which needs only the partition's views, runs beside the
 partition's whole run. The whole runs use ``--record``, so the sign-off
 record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
@@ -503,24 +503,25 @@ record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
 Open items
 ----------
 
-- The base is not signed off. The sign-off chain of commit ``c4c1776``
-  signed the partition off and failed the top's clocks check by 0.9 ps of
-  clock-pin slew at one leaf. The layouts built since, with shift-mode
-  constraints that clock every flop, trees built to 60 ps of clock-pin slew
-  at SS and a setup margin in the top's routed repairs, have passed their
-  corner timing in both modes and sign-off's clocks and slack checks at the
-  partition, but have had no whole run.
+- The base is not signed off. Its sign-off chain of commit ``e7d26ee``
+  signed the partition off and failed the top's electrical check by
+  0.08 ps of slew at one flop's D pin at SS; every other check, the own
+  checks and flat timing passed (run record "Base sign-off chain on the
+  rebuilt layouts"). The top's ECO stage now repairs limits with 5% of each
+  slew limit in hand; that layout has not had a whole run.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
-  clock arrival where sign-off reads the late one; on the new layouts it
-  met in both modes at SS and FF.
-- The second revision, rebuilt on the new base, meets its corner timing in
-  both modes at both levels; its top repairs the dispatch inputs' hold at
-  the clock-tree stage against inputs 25 ps early, since the layout tool's
-  own extraction reads their hold some 25 ps better than sign-off. It has
-  had no whole run. Its outline figures above come from its layout;
-  its clock figures are not yet given here.
-- ``make handoff`` has been run for the base partition only, on a copy. The
-  top's and the revision's views have not been built or checked.
+  clock arrival where sign-off reads the late one.
+- The second revision passes its own checks, the equivalence proofs and
+  the pin comparison, and its partition passed sign-off's clocks and slack
+  checks. Its top was rebuilt once more on the base's new ECO stage. It has
+  had no whole run and no flat timing.
+- The hand-off views of both revisions were built and read back once on
+  the layouts before the slew margin; they are to be gathered again from
+  the layouts of the passing chains.
+- The layout tool's own extraction reads the dispatch inputs' hold several
+  ps better than sign-off does (about 7 ps in the base, 25 ps in the
+  revision), and slews a fraction of a ps lower; the ECO stages and the
+  revision's clock-tree stage keep margins for it.
 - The revision's top keeps the base's bump rows, so the row at 316 um lies
   4.5 um inside its new north edge; the chip's bump map decides.

@@ -173,11 +173,24 @@ run the electrical check; the gate before the next chain adds it.
 Fix, for the next chain: the top's ECO stage repairs limits once more after
 its routed repair, with 5% of each slew limit in hand (304 ps on a 320 ps
 pin), before the cells that it adds or resizes are placed and routed. The
-revision's top ECO takes the same step. FIX_RESULT
+revision's top ECO takes the same step.
+
+The base's top ECO stage was rebuilt with it in the working build folder
+(from the routed stage of this chain's layouts, which it shares byte for
+byte). The extra repair found 107 nets over 95% of their limits, resized 99
+cells and added 58 buffers; the route ended with no marker. Corner timing:
+setup +9.4 ps at SS (was +10.7), hold +3.8 ps at FF in both modes (+3.3),
+worst TT clock-pin slew 44.1 ps, no register without a clock. Sign-off's
+``--only electrical,slack`` (own ``--out``) on it: slack passed (setup
++9.429 ps, hold +3.798 ps); electrical passed all its items but one, which
+failed only because nothing fails under the ``grf_top:electrical`` row any
+more (worst slew 302.5 ps against 320 ps, at ``load_slew37625/A``). The row
+was removed in the commit that records this. The partition did not change.
 
 Not run
 -------
 
-The chain did not sign off the top, so ``signoff/pending`` gained a row for
-its electrical miss (``grf_top:electrical``). The second revision's chain was
-not started.
+The chain did not sign off the top, so ``signoff/pending`` held a row for its
+electrical miss (``grf_top:electrical``) until the fix above passed sign-off's
+electrical check. No chain has run on the fixed top. The second revision's
+chain was not started.

@@ -176,6 +176,51 @@ partitions.
      - 0
      - 0
      - not measured (slack passed; clocks passed but for the stale pending row)
+   * - base sign-off chain of ``e7d26ee`` (``make signoff``)
+     - ``grf_eu``
+     - ECO (GDS), whole run
+     - +6.765 (sign-off)
+     - 0
+     - +7.957 (FF, both modes)
+     - 0
+     - 0
+     - 12,294 (SIGNOFF PASS)
+   * - base sign-off chain of ``e7d26ee`` (``make signoff``)
+     - ``grf_top``
+     - ECO (GDS), whole run
+     - +10.655 (sign-off), +10.7 (flat)
+     - 0
+     - +3.337 (FF, both modes)
+     - 0
+     - 0
+     - 9,107 (SIGNOFF FAIL: electrical, 320.083 ps of slew against 320)
+   * - top ECO with a 5% slew margin (``--only electrical,slack``)
+     - ``grf_top``
+     - ECO (GDS)
+     - +9.429 (sign-off)
+     - 0
+     - +3.798 (FF)
+     - 0
+     - 0
+     - not measured (electrical passed but for the stale pending row)
+   * - second revision, route takes a late partition pin's delay buffer
+     - ``grf_top`` rev2
+     - ECO (GDS)
+     - +10.7 (corner timing)
+     - 0
+     - +3.5 (FF, both modes)
+     - 0
+     - 0
+     - not measured
+   * - second revision top on the base's slew-margin ECO
+     - ``grf_top`` rev2
+     - ECO (GDS)
+     - **-3.4** (corner timing, one endpoint)
+     - -3.4
+     - +2.3 (FF, both modes)
+     - 0
+     - 0
+     - not measured
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -212,3 +257,5 @@ Records:
 - Base sign-off chain (``make signoff``)
 - Second revision rebuilt on the clean base
 - Shift mode timing every flop, clock-pin slew and setup margin
+- Base sign-off chain on the rebuilt layouts
+- Second revision's own checks, clock balance and the hand-off views
