@@ -170,5 +170,13 @@ slew 43.4 ps, no register without a clock. Its clock check passes, with
 87.8 ps of skew across both levels before and 120.8 ps now; the route put
 ``u_eu0`` and ``u_eu1`` +25.9 and +22.7 ps from the top's flops, under the
 15 ps above which a delay buffer comes off, where the tree stage had put
-them at +0.9 and +3.3 ps. The setup miss is open; not read further in this
-session.
+them at +0.9 and +3.3 ps.
+
+The miss is an input path, from ``ret_eu[2]`` through four gates and two
+buffers to ``u_return.valid_q[4]``: the port delay counts from the
+reference register's clock at 619.8 ps, while that register's own clock
+arrives at 517.0 ps, and the last wire takes 46.8 ps. The ECO stage listed
+it at -5.0 ps and sized its buffers, which left it 8.0 ps short of its aim
+by the session's own reading. Why the new tree clocks this register some
+100 ps before the reference was not traced in this session; the miss is
+open.
