@@ -185,7 +185,10 @@ worst TT clock-pin slew 44.1 ps, no register without a clock. Sign-off's
 +9.429 ps, hold +3.798 ps); electrical passed all its items but one, which
 failed only because nothing fails under the ``grf_top:electrical`` row any
 more (worst slew 302.5 ps against 320 ps, at ``load_slew37625/A``). The row
-was removed in the commit that records this. The partition did not change.
+was removed in the commit that records this. The top's result check passed
+(no unlisted item) and ``make checks SCAN_STAGE=7_eco`` passed all 82 checks
+on it (clock balance within 24.5 ps, 87.3 ps of skew over both levels). The
+partition did not change.
 
 Not run
 -------
