@@ -218,8 +218,9 @@ registers.
      - shift
      - 50%
 
-The operand credit input ``euN_opnd_credit`` is not in the first plan. It was
-added so that the execution pipes can stop issue (see the design review).
+Dispatch is a valid/ready link with a registered ``euN_disp_ready``. A
+transfer is a cycle in which ``euN_disp_valid`` and ``euN_disp_ready`` are
+both 1. An offer may be withdrawn or changed before it is taken.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded
 with 10 fF.
@@ -307,7 +308,15 @@ clock, and these differences.
      - Eight scan chains.
 
 The partition registers every port within 20 um of its pin, so the top keeps
-70% of each cycle for the spine.
+70% of each cycle for the spine. Dispatch and returns are taken from the first
+edge that samples ``core_rst_n`` at 1.
+
+The execution pipe holds 1 to 15 operand credits and returns each one when it
+takes the pass, whatever its result credits. Returned from the edge that
+samples the pass, eight credits sustain one pass a cycle. The return must not
+wait for the pass's result: an instruction's results are held until its last
+pass has issued, so a pipe that kept each credit until the result was written
+would hang a SIMD32 instruction for good with fewer than four credits.
 
 Instruction word
 ----------------
@@ -440,13 +449,14 @@ order of the passes, on result credits.
 Registers
 ---------
 
-The register port is a four-phase handshake on ``csr_clk``. The master drives
-``csr_write``, ``csr_addr`` and ``csr_wdata`` and then raises ``csr_req``,
-and holds all four until it samples ``csr_ack`` at 1. It then lowers
-``csr_req``. The block raises ``csr_ack`` with ``csr_rdata`` valid, holds
-both while ``csr_req`` is 1, and lowers ``csr_ack`` after it samples
-``csr_req`` at 0. ``csr_rdata`` is 0 whenever ``csr_ack`` is 0. A write
-returns ``csr_rdata`` = 0. Address bits 1:0 are ignored.
+The register port is a four-phase handshake on ``csr_clk``. The master raises
+``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` valid (they may
+change in the cycle in which ``csr_req`` rises), and holds all four until it
+samples ``csr_ack`` at 1. It then lowers ``csr_req``. The block raises
+``csr_ack`` with ``csr_rdata`` valid, holds both while ``csr_req`` is 1, and
+lowers ``csr_ack`` after it samples ``csr_req`` at 0. ``csr_rdata`` is 0
+whenever ``csr_ack`` is 0. A write returns ``csr_rdata`` = 0. Address bits
+1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +471,9 @@ returns ``csr_rdata`` = 0. Address bits 1:0 are ignored.
      - RW
      - 0x3
      - Bit 0: collapse replicated regions. Bit 1: collapse regions by
-       uniform tag. Bits 31:2 read 0.
+       uniform tag. Bits 31:2 read 0. A write reaches the synchronized
+       enables within three ``core_clk`` edges of the ``csr_clk`` edge that
+       writes it, each bit on its own.
    * - 0x04
      - ``ID``
      - RO
@@ -479,10 +491,13 @@ returns ``csr_rdata`` = 0. Address bits 1:0 are ignored.
      - Passes of EU N in which at least one source took the broadcast path.
 
 Every other address reads 0 and ignores writes, with the same handshake.
-Counters wrap at 2^32 and are cleared by a core reset only. A counter read
-takes about ten ``csr_clk`` cycles; the value is sampled in the ``core_clk``
-domain after the request crosses, so events in the same few cycles may or may
-not be counted (the order is free).
+Counters wrap at 2^32 and are cleared by a core reset only.
+
+Every access is acknowledged within eight ``csr_clk`` cycles of the edge that
+samples its request, or of the end of the last core reset if that is later.
+A counter is sampled in the ``core_clk`` domain after the request crosses, so
+events in the cycles around the request may or may not be counted (the order
+is free).
 
 Where requests meet
 -------------------
@@ -498,11 +513,14 @@ Where requests meet
        moves from the partition's port register into the return buffer, one
        cycle after it is sampled at the pins, so a return at the pins in the
        cycle after a reader's dispatch is not seen by that reader. It never
-       reads results of its own
-       instruction: those are held until its last pass has issued. A return
-       accepted after a pass's issue decision is not seen by that pass; the
-       order between a return and a read of the same register is otherwise
-       free, so a partner that needs the new data waits for ``ret_credit``.
+       reads results of its own instruction: those are held until its last
+       pass has issued. A return accepted after a pass's issue decision is not
+       seen by that pass; the order between a return and a read of the same
+       register is otherwise free, so a partner that needs the new data waits
+       for ``ret_credit``. At the top a return counts as accepted three cycles
+       after it is sampled at the top's pins, and a dispatch is sampled at the
+       partition pins of EU0 to EU2 at least two cycles, and of EU3 to EU5 at
+       least three, after it is taken at the top's pins.
    * - A result and a return to one bank in one cycle
      - Results take the bank first, then returns, then reads.
    * - Two partial writes to one register
@@ -518,12 +536,13 @@ Where requests meet
        its acknowledge was raised before the reset, in which case it can
        return the count taken before the reset.
    * - A register-port access during a csr reset
-     - Not accepted: ``csr_ack`` stays 0. After the reset the master starts
-       again with ``csr_req`` low.
+     - Not accepted while the csr domain is in reset (``csr_ack`` stays 0).
+       A request raised before the reset ends is acknowledged after it.
    * - Credits at zero
      - The sender waits. No transfer is lost or duplicated. How many
        instructions an EU holds while issue is stopped (nine or ten) is not
-       fixed, since the dispatch credits bound the sender.
+       fixed, since the dispatch credits bound the sender. The top's skid
+       buffer holds up to two more.
    * - Credits at full
      - A credit pulse beyond the counter's maximum (15) is dropped; partners
        never send more than their stated count.
@@ -535,7 +554,10 @@ Where requests meet
        cycle, and only with a data-port credit.
    * - A result and a return to one register
      - The order is not defined. A partner that needs an order waits for
-       ``ret_credit`` before dispatching the instruction, or for the
-       instruction's result before sending the return.
+       ``ret_credit`` before dispatching the instruction, or for
+       ``res_credit`` of each result of the instruction that writes the
+       register before sending the return. A result seen on ``res_*`` can
+       still wait behind older results, so a return sent then can be written
+       first.
    * - A send and a return to one register
      - The send reads the register as at its issue decision.

@@ -84,11 +84,12 @@ The lane value holds the element in its low S bytes and zeros above.
 
 A destination region has a register, a byte offset, a horizontal stride HS
 and an element size S. Lane ``i`` of pass ``p`` writes the low S bytes of its
-result at window offsets ``(P(p) mod 32 + i HS S) mod 64`` of the window that
-starts at register ``P(p) / 32``, where ``P(p) = 32 R + B + 8 p HS S``. When
-two lanes of a pass write the same byte, the higher lane's byte stays. A pass
-writes the window's first register, and its second register when any lane's
-byte lies at offset 32 or more, whatever the lane mask.
+result from window offset ``(P(p) mod 32 + i HS S) mod 64``, each byte again
+modulo 64, in the window that starts at register ``P(p) / 32``, where
+``P(p) = 32 R + B + 8 p HS S``. When two lanes of a pass write the same byte,
+the higher lane's byte stays. A pass writes the window's first register, and
+its second register when any lane's byte lies at offset 32 or more, whatever
+the lane mask.
 
 Uniform sources
 ---------------
@@ -122,6 +123,12 @@ through the broadcast path. It then has exactly one pass, its
 result over all N lanes of the destination. An instruction with no sources
 is collapsed when either ``CTRL`` bit is set.
 
+The ``CTRL`` bits reach each EU as the synchronized enables
+(``cmp_enable``). An instruction uses the enables that its EU samples at the
+edge that starts the cycle in which it moves up from decode. When the queue is
+empty and issue takes the instruction at once, that is the edge that samples
+its dispatch. When it waits in the queue or in decode, it is a later edge.
+
 Outstanding writes
 ------------------
 
@@ -129,7 +136,11 @@ A register has a write outstanding from the moment an instruction that writes
 it issues its last pass (or a return into it is accepted) until that write
 has claimed its bank, read-modify-write included. The outstanding writes are
 kept as records, one for each pass-write of an instruction (thread, window
-register, and whether it spans two registers) and one for each return.
+register, and whether it spans two registers) and one for each return. There
+are 32 pass-write records. An instruction takes its N/8 records when it moves
+up from decode (a collapsed SIMD32 instruction takes four, a send none), and
+it moves up only while that many are free. A record frees when its
+pass-write is written.
 
 - Issue never reads a register with a write outstanding.
 - A tag never makes a source uniform while its register has a write
@@ -266,10 +277,11 @@ Send
 ----
 
 A send places the 64-byte window and the instruction's descriptor in the send
-buffer and pulses ``snd_req``. For each ``snd_gnt`` pulse at its pin, the EU
-drives ``snd_valid``, ``snd_desc`` and ``snd_data`` for one cycle exactly two
-cycles later, oldest payload first. A send instruction waits at issue while
-the send buffer is full.
+buffer, and ``snd_req`` pulses four cycles after the send's issue decision.
+For each ``snd_gnt`` pulse at its pin, the EU drives ``snd_valid``,
+``snd_desc`` and ``snd_data`` for one cycle exactly two cycles later, oldest
+payload first. A send instruction waits at issue while the send buffer is
+full.
 
 Top
 ---
@@ -301,11 +313,12 @@ Send payload
 
 The collector at the south centre counts each EU's requests and grants
 round-robin, starting after the EU last granted, one grant a cycle and only
-with a data-port credit. The credit counter starts at zero after a core
-reset; the data port returns its count after ``snd_link`` rises. Every EU's
-payload path to the centre has the same number of register stages, so
-granted payloads never collide. Each EU's payload register stands beside its
-return relay, and the chain merges the payloads with AND-OR on one bus for
+with a data-port credit. After a core reset the search starts at EU0. The
+data port holds 1 to 15 send credits. The credit counter starts at zero after
+a core reset, and the data port returns its count after ``snd_link`` rises.
+Every EU's payload path to the centre has the same number of register stages,
+so granted payloads never collide. Each EU's payload register stands beside
+its return relay, and the chain merges the payloads with AND-OR on one bus for
 each side, from the outer EU inwards, one AND-OR at each relay. The output register drives ``snd_valid``, ``snd_eu``,
 ``snd_desc`` and ``snd_data``.
 
@@ -342,8 +355,6 @@ takes no snapshot for eight ``core_clk`` cycles. An acknowledge raised before
 the reset may still be crossing, and the register side takes the snapshot on
 it, so the snapshot must hold. A counter read whose acknowledge was raised
 before a core reset can therefore return the count taken before the reset.
-Every access completes within eight ``csr_clk`` cycles of its request or of
-the end of the last core reset.
 
 Clock-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -444,8 +455,8 @@ The partition's clock tree is grown by clock-tree synthesis from its clock
 pin, and the port registers take the arrival that the tree gives them: they
 are placed within 20 um of their pins but not moved towards the mean arrival
 at the partition's flops. They are held instead to sign-off's bound on the
-skew at port registers, 5% of the period (41.7 ps) from the mean arrival;
-the partition's whole runs measure them within 24.7 ps.
+skew at port registers, 5% of the period (41.7 ps) from the mean arrival.
+The README's table of results gives what the current layouts measure.
 
 Power
 ^^^^^
@@ -614,7 +625,7 @@ port with both synchronizers and the core side of the counter read. A
 message that a state does not expect is an error. The model checks buffer and
 credit overflow, order and ownership, payload collisions, that credits add up
 once the partner has reloaded, that every state drains, and that a register
-access completes within eight ``csr_clk`` cycles.
+access completes within the bound that the interfaces note gives.
 
 The pipeline model holds one thread with registers r0 to r3 in two banks, one
 or two passes and up to two sources per instruction, with partial writes of
