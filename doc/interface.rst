@@ -521,8 +521,14 @@ Where requests meet
        after it is sampled at the top's pins, and a dispatch is sampled at the
        partition pins of EU0 to EU2 at least two cycles, and of EU3 to EU5 at
        least three, after it is taken at the top's pins.
-   * - A result and a return to one bank in one cycle
-     - Results take the bank first, then returns, then reads.
+   * - A result and a return to one bank
+     - The result's pass-write takes the bank first, then the return, then
+       reads. A return that has waited two cycles for its banks goes first:
+       no further pass-write starts on them until it has claimed them.
+       ``ret_credit`` pulses at most 11 cycles after the edge that samples
+       the return at the partition's pins, at most 7 when no other return is
+       waiting ahead of it, and 3 when nothing meets it. At the top's pins
+       each figure is four cycles more.
    * - Two partial writes to one register
      - They commit in arrival order; the later merges into the earlier's
        data. No update is lost.

@@ -264,14 +264,21 @@ Message returns write a register pair (``ret_reg`` and the next register)
 directly in one cycle, on two credits. ``ret_credit`` pulses when the write
 has claimed its banks.
 
-Writes take banks ahead of reads: first the write half of a
-read-modify-write (two cycles after its read claim), then the head result's
-pass-write, then the head return if its banks are free. The order of a result
-and a return to one register is not defined, so thread control keeps them
-apart. Writeback decides its claims for the
-next cycle from its own registered state and presents them to issue, which
-treats a claimed bank as busy. A read therefore returns every result and
-return accepted before its issue decision.
+Writes take banks ahead of reads. The write half of a read-modify-write (two
+cycles after its read claim) comes first, then the head result's pass-write,
+then the head return if its banks are free. A head return that has waited
+two cycles for its banks goes ahead of the results instead. No pass-write
+starts on its banks until it has claimed them, and those already started on
+them are through within two more cycles. ``ret_credit`` therefore pulses at
+most 11 cycles after the edge that samples the return at the partition's
+pins, at most 7 when no other return is waiting ahead of it, and 3 when
+nothing meets it.
+
+The order of a result and a return to one register is not defined, so thread
+control keeps them apart. Writeback decides its claims for the next cycle
+from its own registered state and presents them to issue, which treats a
+claimed bank as busy. A read therefore returns every result and return
+accepted before its issue decision.
 
 Send
 ----
