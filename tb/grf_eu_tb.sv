@@ -218,6 +218,16 @@ module grf_eu_tb;
   logic [543:0] send_log[$];
   int     reset_faults = 0;
   string  reset_fault_first = "";
+  // Edges from the edge that samples a return to the one after which ret_credit is 1
+  int     return_bound_alone = 7;     // no other return outstanding
+  int     return_bound_behind = 11;   // one return ahead
+  longint return_taken[$];            // pin cycle of each return not yet credited
+  int     return_bound[$];
+  bit     return_overdue = 0;
+  int     returns_credited = 0;
+  int     return_wait_last = -1;
+  int     return_wait_alone = -1;     // longest wait of each kind
+  int     return_wait_behind = -1;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -335,6 +345,41 @@ module grf_eu_tb;
       if (cmp_event[1] === 1'b1) broadcast_pulses++;
     end
 
+    // RETURN WAIT
+    // Entries are written in arrival order, so each ret_credit pulse answers the oldest return. A return at the pins
+    // in cycle t is sampled by edge t+1 and is late once no pulse has come after edge t+1+bound.
+    if (checking && !in_reset) begin
+      if (ret_credit === 1'b1) begin
+        bench_checks++;
+        if (return_taken.size() == 0) begin
+          fail("ret_credit with no return outstanding");
+        end else begin
+          int wait_edges;
+          int bound;
+          wait_edges = int'(pin - return_taken.pop_front() - 1);
+          bound = return_bound.pop_front();
+          return_wait_last = wait_edges;
+          if (bound == return_bound_alone && wait_edges > return_wait_alone) return_wait_alone = wait_edges;
+          if (bound != return_bound_alone && wait_edges > return_wait_behind) return_wait_behind = wait_edges;
+          returns_credited++;
+          return_overdue = 0;
+        end
+      end
+      if (return_taken.size() > 0 && !return_overdue && pin - return_taken[0] > return_bound[0]) begin
+        return_overdue = 1;
+        if (return_bound[0] == return_bound_alone)
+          fail($sformatf("no ret_credit within %0d edges of the edge that sampled the lone return of cycle %0d",
+                         return_bound[0], return_taken[0]));
+        else
+          fail($sformatf("no ret_credit within %0d edges of the edge that sampled the return of cycle %0d",
+                         return_bound[0], return_taken[0]));
+      end
+      if (ret_valid === 1'b1) begin
+        return_bound.push_back(return_taken.size() == 0 ? return_bound_alone : return_bound_behind);
+        return_taken.push_back(pin);
+      end
+    end
+
     // RESET
     // The EU clears itself at this edge, so in-flight work is forgotten on both sides.
     if (in_reset) begin
@@ -349,6 +394,9 @@ module grf_eu_tb;
       collapse_pulses = 0;
       broadcast_pulses = 0;
       link_up = 0;
+      return_taken.delete();
+      return_bound.delete();
+      return_overdue = 0;
     end else if (reset_previous) begin
       release_edge = cycle;
     end
@@ -1647,7 +1695,43 @@ module grf_eu_tb;
       set_enables(2'b11);
     endtask
 
+    // A return to banks 0 and 1 arrives while whole-register results stream into bank 0, one a cycle. Once it has
+    // waited, the results must let it through, so ret_credit comes within seven edges of the edge that sampled it.
+    task review_return_behind_results();
+      longint first_dispatch;
+      int baseline;
+      int waited;
+      start(15, 4'h0);
+      set_enables(2'b11);
+      write_pair(0, 1, {random_register(), random_register()});
+      wait_idle();
+      pipe_latency = 1;
+      first_dispatch = cycle + 1;
+      for (int k = 0; k < 2000; k++) issue(alu(0, 8, 8'h01, 2, whole(1), whole(2), 21'd0, full(8 + 8 * (k % 10))));
+      while (cycle < first_dispatch + 99) step(1);
+      baseline = returns_credited;
+      write_pair(1, 32, {random_register(), random_register()});
+      waited = 0;
+      while (returns_credited == baseline && waited < 4000) begin
+        step(1);
+        waited++;
+      end
+      expect_true(returns_credited > baseline, "return behind the bank-0 results never credited");
+      expect_true(dispatch_queue.size() > 0, "result stream over before the return was credited");
+      expect_true(return_wait_last <= return_bound_alone,
+                  $sformatf("return behind the bank-0 results credited %0d edges after its sampling edge, over %0d",
+                            return_wait_last, return_bound_alone));
+      $display("review: return in cycle %0d behind the bank-0 results, ret_credit in cycle %0d, %0d edges after",
+               cycle - first_dispatch - return_wait_last - 2, cycle - first_dispatch - 1, return_wait_last);
+      wait_idle(6000);
+      issue(send_word(1, 32, 32'h32323232));
+      issue(send_word(0, 80, 32'h80808080));
+      wait_idle();
+      pipe_latency = 3;
+    endtask
+
     task test_review();
+      review_return_behind_results();
       start(12, 4'hf);
       set_enables(2'b11);
       review_latency();
@@ -2014,6 +2098,8 @@ module grf_eu_tb;
       $display("%s: %0d checks, %0d errors, %0d instructions, %0d passes, %0d sends, %0d returns, %0d cycles",
                test_name, checks, errors, sb != null ? sb.instructions : 0, sb != null ? sb.passes : 0,
                sb != null ? sb.sends : 0, returned, cycle);
+      $display("%s: %0d returns credited, longest wait %0d edges alone and %0d behind another", test_name,
+               returns_credited, return_wait_alone, return_wait_behind);
       if (errors == 0 && checks < minimum) $display("%s: fewer than %0d checks ran", test_name, minimum);
       if (errors == 0 && checks >= minimum) $display("BENCH PASS");
       else $display("BENCH FAIL");
