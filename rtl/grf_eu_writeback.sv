@@ -94,17 +94,38 @@ module grf_eu_writeback (
   // read is done and whose write is still to come. A return also yields to a
   // waiting read-modify-write that it would meet, whether or not that starts,
   // so that its decision does not wait for the result's.
+  // A head return that has waited RETURN_WAIT cycles goes first: no pass-write
+  // starts on its banks, so the pass-writes already started on them are through
+  // within two cycles, and it claims them then.
+  localparam int RETURN_WAIT = 2;
+
   logic [7:0] merge_write_banks;
   logic [7:0] start_read_banks;
   logic [7:0] read_stage_banks;
   logic [7:0] head_read_banks;
+  logic [1:0] return_wait_q;
+  logic       return_first;
+  logic       head_yields;
 
+  assign return_first = return_valid & (return_wait_q == 2'(RETURN_WAIT));
+  assign head_yields = return_first & ((head_banks & return_banks) != 8'd0);
   assign merge_write_banks = merge_valid_q ? merge_banks_q : 8'd0;
   assign read_stage_banks = read_valid_q ? read_banks_q : 8'd0;
-  assign head_read_banks = (head_valid & !head_full) ? head_banks : 8'd0;
-  assign head_start = head_valid & (head_full | ((head_banks & merge_write_banks) == 8'd0));
+  assign head_read_banks = (head_valid & !head_full & !return_first) ? head_banks : 8'd0;
+  assign head_start = head_valid & !head_yields & (head_full | ((head_banks & merge_write_banks) == 8'd0));
   assign start_read_banks = (head_start & !head_full) ? head_banks : 8'd0;
   assign return_claim = return_valid & ((return_banks & (merge_write_banks | head_read_banks | read_stage_banks)) == 8'd0);
+
+  // Cycles that the head return has waited for its banks, up to RETURN_WAIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_wait_q <= 2'd0;
+    end else if (!return_valid | return_claim) begin
+      return_wait_q <= 2'd0;
+    end else if (!return_first) begin
+      return_wait_q <= return_wait_q + 2'd1;
+    end
+  end
   assign claimed = merge_write_banks | start_read_banks | (return_claim ? return_banks : 8'd0);
 
   // READ STAGE

@@ -19,10 +19,11 @@ estimate_parasitics -placement
 repair_design -max_wire_length 100
 
 # CLOCK TREE
-# Skew is bounded because port budgets count from the mean arrival, and sign-off holds the registers of
-# port paths within 30 ps of it. Slew at the clock pins is held to 60 ps at the slow corner, which the tree
-# builder aims at four fifths of: about 40 ps at the typical corner before routing, where sign-off allows
-# 60, so that routed leaves keep some 10 ps of margin (70 ps at the slow corner left the top 0.9 ps over).
+# Skew is bounded because port budgets count from the mean arrival, and sign-off holds the registers of port
+# paths within 5% of the period of it (41.7 ps). Slew at the clock pins is held to 60 ps at the slow corner,
+# which the tree builder aims at four fifths of: about 40 ps at the typical corner before routing, where
+# sign-off allows 60, so that routed leaves keep some 10 ps of margin (70 ps at the slow corner left the top
+# 0.9 ps over).
 set sram_clocks [detach_macro_clocks $sram clk]
 build_clock_tree 30 60 -max_sink_slew 60
 estimate_parasitics -placement
