@@ -34,10 +34,11 @@ proc pin_slack {pin side} {
     return $slack
 }
 
-# Setup misses whose paths carry hold delay cells: each cell, the slowest first, steps down a size while the
-# endpoint keeps the hold floor, until the endpoint has gained what sign-off's slack lacks of the margin.
+# Setup misses whose paths carry hold delay cells: each cell, the slowest first, steps down a size (the last
+# step is a plain buffer) while the endpoint keeps the hold floor, until the endpoint has gained what
+# sign-off's slack lacks of the margin.
 proc mend_setup_endpoints {endpoints margin hold_floor} {
-    set steps {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+    set steps {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     set mended 0
     dict for {endpoint slack} $endpoints {
         if {$slack >= $margin} {
@@ -229,4 +230,55 @@ proc upsize_path_buffers {endpoints margin} {
         puts [format "eco: setup %s %.1f ps listed, buffers sized, %s" $endpoint $slack \
             [expr {$after >= $goal ? "mended" : [format "%.1f ps short" [expr {$goal - $after}]]}]]
     }
+}
+
+# Setup misses that the data path can't take up: a register whose clock comes early gets a buffer in front
+# of its clock pin, one at a time, while the endpoint is under its goal (a dict of endpoint and slack to
+# reach, in this session's timing), the paths that the register launches keep the margin, the endpoint's
+# hold keeps the floor and its clock stays within limit ps after the mean arrival. A buffer that breaks any
+# of these is taken out again. Returns the other data pins of the registers that were moved, with their hold
+# slack here, since the later clock takes hold from them too (the scan input above all).
+proc delay_capture_clocks {goals margin hold_floor limit buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_flop_arrival [get_name [lindex [all_clocks] 0]]]
+    set count 0
+    set moved {}
+    dict for {endpoint goal} $goals {
+        if {[pin_slack $endpoint max] >= $goal} {
+            continue
+        }
+        set before [pin_slack $endpoint max]
+        set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+        set clock_pin [get_pins $register/CLK]
+        set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
+        set box [[$block findITerm $register/CLK] getBBox]
+        set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+        set added 0
+        while {[pin_slack $endpoint max] < $goal && $added < 3} {
+            incr count
+            set inst [insert_buffer -buffer_cell $buffer -load_pins $clock_pin -location $location \
+                -buffer_name eco_skew_$count -net_name eco_skew_net_$count]
+            set launched [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+            if {$launched < $margin || [pin_slack $endpoint min] < $hold_floor
+                || [get_property $clock_pin arrival_max_rise] > $mean + $limit} {
+                remove_buffers [list $inst]
+                break
+            }
+            incr added
+        }
+        if {$added} {
+            foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+                set name [get_full_name $pin]
+                if {$name ne $endpoint && $name ne "$register/CLK" && ![catch {pin_slack $name min} slack]} {
+                    dict set moved $name $slack
+                }
+            }
+        }
+        set after [pin_slack $endpoint max]
+        puts [format "eco: setup %s %.1f ps here, %d clock buffers, clock %+.1f ps from the mean, %s" $endpoint \
+            $before $added [expr {[get_property $clock_pin arrival_max_rise] - $mean}] \
+            [expr {$after >= $goal ? "mended" : [format "%.1f ps short" [expr {$goal - $after}]]}]]
+    }
+    return $moved
 }

@@ -29,11 +29,26 @@ remove_fillers
 set before [placed_cells]
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -skip_last_gasp -skip_buffer_removal
+set setup_goals {}
+dict for {endpoint slack} $setup_ends {
+    if {$slack < 3} {
+        dict set setup_goals $endpoint [expr {[pin_slack $endpoint max] + 3 - $slack}]
+    }
+}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 set setup_mended [mend_setup_endpoints $setup_ends 3 12]
+
+# The synchronous reset reaches the port registers at the north edge from its pin at the south edge, some
+# 290 um, in the 30% of the cycle that the partition keeps. Where that path still misses, the register's
+# clock comes later by a buffer, up to 38 ps after the mean arrival, under the 41.7 ps that sign-off allows
+# port registers. The scan input of such a register then needs hold of its own, for which 12 ps are kept
+# here since sign-off never listed it.
+set moved_pins [delay_capture_clocks $setup_goals 3 12 38 BUFx2_ASAP7_75t_L]
 set hold_mended [mend_hold_endpoints $hold_ends 8 8]
+set moved_mended [mend_hold_endpoints $moved_pins 12 8]
 restrict_cells
-puts "eco: [dict size $setup_ends] setup and [dict size $hold_ends] hold endpoints listed, $setup_mended and $hold_mended mended"
+puts "eco: [dict size $setup_ends] setup and [dict size $hold_ends] hold endpoints listed, $setup_mended and\
+    $hold_mended mended; $moved_mended of [dict size $moved_pins] pins behind a later clock mended"
 place_changes $before
 check_placement
 global_route -end_incremental
