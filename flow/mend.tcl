@@ -241,13 +241,14 @@ proc upsize_path_buffers {endpoints margin} {
 proc delay_capture_clocks {goals margin hold_floor limit buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set mean [mean_flop_arrival [get_name [lindex [all_clocks] 0]]]
     set count 0
     set moved {}
     dict for {endpoint goal} $goals {
         if {[pin_slack $endpoint max] >= $goal} {
             continue
         }
+        set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+        set mean [mean_flop_arrival [get_name [get_property $path endpoint_clock]]]
         set before [pin_slack $endpoint max]
         set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
         set clock_pin [get_pins $register/CLK]

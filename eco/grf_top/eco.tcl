@@ -36,9 +36,25 @@ restrict_cells
 # The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are
 # sized up by hand, the only cells that change, and routed again.
 set setup_ends [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]]
+set setup_goals {}
+dict for {endpoint slack} $setup_ends {
+    if {$slack < 3} {
+        dict set setup_goals $endpoint [expr {[pin_slack $endpoint max] + 3 - $slack}]
+    }
+}
 set before [placed_cells]
 global_route -start_incremental
 upsize_path_buffers $setup_ends 3
+
+# EARLY REGISTERS
+# The tree can clock an input register far ahead of the port reference (u_return.valid_q[4] 100 ps ahead,
+# and 8 ps short after its buffers were sized). Such a register gets a buffer in front of its clock pin, as
+# in the partition's ECO, while its clock stays within 38 ps after the mean arrival, and the pins whose hold
+# the later clock takes are held to 8 ps.
+set moved_pins [delay_capture_clocks $setup_goals 3 8 38 BUFx2_ASAP7_75t_L]
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+mend_hold_endpoints $moved_pins 8 8
+restrict_cells
 
 # SLEW MARGIN
 # As in the base: sign-off's timer read a send register's D pin 0.08 ps over its 320 ps slew limit at SS
