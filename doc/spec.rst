@@ -639,7 +639,9 @@ or two passes and up to two sources per instruction, with partial writes of
 either half of a register, a one-entry execution pipe, result buffer and
 return buffer. It checks that every read returns the program-order value
 (the pre-instruction value for every pass of its own instruction), that a set
-tag always describes the committed data, and that every state drains.
+tag always describes the committed data, that the head return claims its
+banks after at most four cycles of waiting (two before it goes first, then one
+each for the two read-modify-write stages), and that every state drains.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +653,7 @@ tag always describes the committed data, and that every state drains.
      - 66,891
      - about 10 s
    * - pipeline
-     - 30,419,935
+     - 45,063,244
      - about 3 min
 
 What the models found, now in the rules above:

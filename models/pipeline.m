@@ -8,6 +8,7 @@ const
   OPERAND_CREDITS: 1;   -- execution pipe depth
   RESULT_CREDITS: 1;
   RETURN_CREDITS: 1;
+  RETURN_WAIT: 2;       -- waited cycles before a return goes first
 
 -- TYPES
 type
@@ -16,6 +17,7 @@ type
   pass_index_t: 0..PASSES-1;
   source_index_t: 0..SOURCES-1;
   count_t: 0..7;
+  wait_t: 0..RETURN_WAIT + 3;   -- one past the bound, so the invariant reports an overrun
 
   mask_t: enum { FULL, LOW, HIGH };   -- halves a pass-write covers
 
@@ -81,7 +83,7 @@ type
   end;
 
   phase_t: enum { RUN, PICK };
-  part_t: enum { ISSUE_PART, WRITEBACK_PART };
+  part_t: enum { ISSUE_PART, WRITEBACK_PART, RETURN_PART };
 
 -- STATE
 var
@@ -98,6 +100,7 @@ var
   m1: rmw_t;                                      -- read claimed, SRAM read
   m2: rmw_t;                                      -- merge, write claim
   returns: return_fifo_t;
+  return_wait: wait_t;                            -- cycles the head return has waited for its banks
   phase: phase_t;
   busy: array [reg_t] of boolean;                 -- no tag collapse for the instruction moving up
   draining: boolean;                              -- no new work, execution pipe returns at once
@@ -240,6 +243,7 @@ rule "move up"
   & !return_pending(dst) & (passes = 1 | !return_pending(next_reg(dst, 1)))
   & (part = ISSUE_PART -> mask = FULL & (passes = 1 | sources <= 1))   -- no read-modify-write
   & (part = WRITEBACK_PART -> sources <= 1 & dst <= 1 & next_reg(dst, passes - 1) <= 1)   -- r0 and r1
+  & (part = RETURN_PART -> sources = 0 & dst <= 1 & next_reg(dst, passes - 1) <= 1)   -- a result each cycle
 ==>
 begin
   issue.valid := true;
@@ -299,6 +303,7 @@ rule "cycle"
 ==>
 var
   claimed: array [bank_t] of boolean;
+  reserved: array [bank_t] of boolean;
   was_outstanding: array [reg_t] of boolean;
   marked: array [reg_t] of boolean;
   merged: data_t;
@@ -326,6 +331,7 @@ var
 begin
   for b: bank_t do
     claimed[b] := false;
+    reserved[b] := false;
     taken_valid[b] := false;
   end;
   for x: reg_t do
@@ -345,6 +351,13 @@ begin
     merged := merge(m2.base, m2.data, m2.mask);
   end;
 
+  -- A return that goes first holds both its banks against the head result, even while m2
+  -- still writes one of them.
+  if returns.count > 0 & return_wait >= RETURN_WAIT then
+    reserved[bank_of(returns.entry[0].reg)] := true;
+    reserved[bank_of(next_reg(returns.entry[0].reg, 1))] := true;
+  end;
+
   -- head result, held until its instruction has issued its last pass
   if results.count > 0 & (head_write > 0 | ready > 0) then
     head := results.entry[0];
@@ -354,7 +367,7 @@ begin
     else
       write_data := head.data;
     end;
-    if !claimed[bank_of(write_reg_index)] then
+    if !claimed[bank_of(write_reg_index)] & !reserved[bank_of(write_reg_index)] then
       claimed[bank_of(write_reg_index)] := true;
       head_claimed := true;
       if head_write = 0 then
@@ -380,6 +393,9 @@ begin
       claimed[bank_of(ret.reg)] := true;
       claimed[bank_of(next_reg(ret.reg, 1))] := true;
       return_commit := true;
+      return_wait := 0;
+    else
+      return_wait := return_wait + 1;
     end;
   end;
 
@@ -554,6 +570,7 @@ rule "return arrives"
   phase = RUN & !draining & returns.count < RETURN_CREDITS
   & !result_pending(base) & !result_pending(next_reg(base, 1))
   & (part = WRITEBACK_PART -> base = 0)
+  & (part = RETURN_PART -> base = 2)   -- waits on results to r0 and r1
 ==>
 var
   r: reg_t;
@@ -587,6 +604,10 @@ invariant "tag describes the committed data"
 
 invariant "no lost update"
   !drained() | forall x: reg_t do bank[x] = ref[x] & outstanding[x] = 0 end;
+
+-- two cycles to go first, then m1 and m2 drain
+invariant "head return claims its banks within four waited cycles"
+  return_wait <= RETURN_WAIT + 2;
 
 -- Once the inputs stop, every state must drain. A state that cannot is reported as a deadlock.
 rule "stop inputs"
@@ -624,6 +645,7 @@ begin
   clear_rmw(m2);
   returns.count := 0;
   undefine returns.entry;
+  return_wait := 0;
   phase := RUN;
   undefine busy;
   draining := false;
@@ -637,4 +659,9 @@ end;
 startstate "writeback"
 begin
   power_on(WRITEBACK_PART);
+end;
+
+startstate "return"
+begin
+  power_on(RETURN_PART);
 end;
