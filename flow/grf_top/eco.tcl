@@ -33,15 +33,8 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_routed 4 8 0 12
 restrict_cells
 
-# The repair left a fabric segment 1.4 ps short at SS, with BUFx2 repeaters on 580 um. Its buffers are
-# sized up by hand, the only cells that change, and routed again. Only the fabric's endpoints are taken:
-# a dispatch input buffer sized up among the west edge's delay cells found no room and was moved 50 um,
-# which cost its path 41 ps at SS.
-set setup_ends [dict filter [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]] \
-    key u_fabric_stage*]
 set before [placed_cells]
 global_route -start_incremental
-upsize_path_buffers $setup_ends 3
 
 # SLEW MARGIN
 # Sign-off's timer read 320.08 ps of slew at SS on a send register's D pin (u_send_relay3.data_q[309]), over
