@@ -243,7 +243,8 @@ Writeback
 
 Results arrive on the north edge, one pass a cycle, on eight credits. The
 result buffer holds them in arrival order, and ``res_credit`` pulses when an
-entry has been written and frees. The head result may start only once its
+entry frees, two cycles after its last pass-write has started and a cycle
+before that write reaches its bank. The head result may start only once its
 instruction has issued its last pass. A counter of result passes from fully
 issued instructions, less those started, gives this.
 
