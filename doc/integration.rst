@@ -258,12 +258,12 @@ Clocks and resets
      - top, south edge, x 584.508 um
      - the spine and each partition's ``core_clk`` pin (its south edge,
        x 94.380 um)
-     - partitions' clock pins 309.7 to 333.2; top's flops 576.6 to 642.8
-       (mean 602.8); partition's flops behind its pin: mean 294.0 (219.4 at
-       TT, 178.1 at FF)
-     - partitions' clock pins 386.3 to 402.5; top's flops 625.4 to 703.7
-       (mean 659.4); partition's flops behind its pin: mean 274.1 (203.0 at
-       TT, 163.8 at FF)
+     - partitions' clock pins 374.1 to 415.6; top's flops 648.6 to 773.2
+       (mean 700.8); partition's flops behind its pin: mean 315.1 (235.6 at
+       TT, 190.9 at FF)
+     - partitions' clock pins 344.6 to 370.1; top's flops 606.3 to 712.2
+       (mean 634.4); partition's flops behind its pin: mean 282.3 (212.6 at
+       TT, 173.1 at FF)
    * - ``fab_clk``
      - top, west edge, y 10.256 um
      - the two fabric stages only
@@ -280,15 +280,15 @@ check-clock``, and ``make rev2-checks`` for the revision) on the ECO stages
 with their extracted wires; the partition's means from the mean-arrival file
 beside each of its timing models; ``fab_clk`` and ``csr_clk`` from the
 rising-edge clock latency of flat timing at SS for the base and of the
-hand-off read-back of the revision's top at SS. The base's layouts are those
-of the base's sign-off chain (run record "Base sign-off chain on the rebuilt
-layouts"), the revision's those of the run record "Second revision's own
-checks, clock balance and the hand-off views". The partition's timing models
+hand-off read-back of the revision's top at SS, both on the layouts before
+the mended writeback, which have not been measured again. The ``core_clk``
+figures are of the layouts of the mended writeback (run record "Mended
+writeback: new layouts of both revisions"). The partition's timing models
 give only the earliest and latest arrival behind its clock pin, so its mean
 arrival at the flops is written beside each model. The top balances its
 trunk to each partition's clock pin against that mean, so that the mean
 arrival at each partition's flops lies within 30 ps of the mean at the top's
-own flops: +0.9 to +24.5 ps in the base, +1.0 to +17.2 ps in the revision.
+own flops: -11.7 to +29.8 ps in the base, -7.6 to +18.0 ps in the revision.
 
 - ``core_clk``, ``fab_clk`` and ``csr_clk`` are asynchronous to each other.
   The block's constraints bound every crossing by ``set_max_delay
@@ -389,7 +389,7 @@ These figures rest on it and are estimates:
   The partition registers every port, so the arcs of its timing models end at
   flops, not at a bank.
 - The SRAM power of 5 mW each, and with it the IR drop of both levels and
-  the partition's power of 93.5 mW from its whole sign-off run.
+  the partition's power of 93.2 mW (93.6 mW in the revision) from its whole sign-off run.
 - The layout: the SRAMs' cells are empty in the partition's GDS, so no DRC or
   LVS covers their inside.
 
@@ -494,8 +494,10 @@ fails, and writes each step's start, duration and exit code to
 A whole run of one ASAP7 level takes about 30 GB, so no two whole runs
 overlap on a 47 GB machine, and four of them add up to about nine hours. One
 command over both revisions would outlast a working session, so there is one
-chain per revision, each of about five hours or less (the base's last
-chain took 4 hours 24 minutes, 53 of them flat timing). Within a chain the top's
+chain per revision, each of about five hours or less (in the runs of
+commit ``09a4704`` the partition's whole run took 41 minutes and the top's
+80, alone). A top whole run beside a second whole run, or beside two
+flat-timing sessions of 12.4 GB, ran out of memory. Within a chain the top's
 layout build, which needs only the partition's views, runs beside the
 partition's whole run. The whole runs use ``--record``, so the sign-off
 record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
@@ -503,21 +505,19 @@ record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
 Open items
 ----------
 
-- The base is not signed off. Its sign-off chain of commit ``e7d26ee``
-  signed the partition off and failed the top's electrical check by
-  0.08 ps of slew at one flop's D pin at SS; every other check, the own
-  checks and flat timing passed (run record "Base sign-off chain on the
-  rebuilt layouts"). The top's ECO stage now repairs limits with 5% of each
-  slew limit in hand; that layout has not had a whole run.
+- The base top is not signed off. Its whole run on the layout of the mended
+  writeback failed the clocks check alone: three return registers (worst
+  ``u_return.valid_q[2]``) come 68.3 ps after the mean clock arrival at SS,
+  over the 41.65 ps allowed to port registers (run record "Mended
+  writeback: new layouts of both revisions"). Both partitions signed off.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
   clock arrival where sign-off reads the late one.
-- The second revision passes its own checks, the equivalence proofs and
-  the pin comparison, and its partition passed sign-off's clocks and slack
-  checks. Its top was rebuilt once more on the base's new ECO stage. It has
-  had no whole run and no flat timing.
+- The second revision's layouts of the mended writeback pass its own
+  checks and the pin comparison, and its partition signed off. Its top's
+  whole run, flat timing and equivalence proofs on these layouts are open.
 - The hand-off views of both revisions were built and read back once on
-  the layouts before the slew margin; they are to be gathered again from
+  layouts before the mended writeback; they are to be gathered again from
   the layouts of the passing chains.
 - The layout tool's own extraction reads the dispatch inputs' hold several
   ps better than sign-off does (about 7 ps in the base, 25 ps in the

@@ -221,6 +221,51 @@ partitions.
      - 0
      - 0
      - not measured
+   * - mended writeback, partition ECO before the clock step
+     - ``grf_eu``
+     - ECO (GDS)
+     - **-14.5** (corner timing, reset paths to port registers)
+     - -52.2
+     - +8.0 (FF)
+     - 0
+     - 0
+     - not measured
+   * - mended writeback, chain of ``09a4704``
+     - ``grf_eu``
+     - ECO (GDS), whole run
+     - +0.893 (sign-off)
+     - 0
+     - +7.972 (FF, both modes)
+     - 0
+     - 0
+     - 12,232 (SIGNOFF PASS)
+   * - mended writeback, chain of ``09a4704``, top run alone
+     - ``grf_top``
+     - ECO (GDS), whole run
+     - +6.390 (sign-off)
+     - 0
+     - +1.361 (FF, both modes)
+     - 0
+     - 0
+     - 10,275 (SIGNOFF FAIL: clocks, port registers 68.3 ps)
+   * - mended writeback, chain of ``09a4704``
+     - ``grf_eu`` rev2
+     - ECO (GDS), whole run
+     - +5.354 (sign-off)
+     - 0
+     - +7.968 (FF, both modes)
+     - 0
+     - 0
+     - 12,321 (SIGNOFF PASS)
+   * - mended writeback
+     - ``grf_top`` rev2
+     - ECO (GDS)
+     - +13.9 (corner timing)
+     - 0
+     - +4.2 (FF, both modes)
+     - 0
+     - 0
+     - not measured
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -259,3 +304,4 @@ Records:
 - Shift mode timing every flop, clock-pin slew and setup margin
 - Base sign-off chain on the rebuilt layouts
 - Second revision's own checks, clock balance and the hand-off views
+- Mended writeback: new layouts of both revisions
