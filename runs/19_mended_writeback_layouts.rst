@@ -229,7 +229,11 @@ Read in the layout tool on the ECO stage, ``u_return.valid_q[2]`` comes
 clock runs through a branch of four more buffers than its neighbours'
 (``clkbuf_leaf_14`` to ``clkbuf_leaf_35``), and the last one takes 82 ps.
 The other two registers over are ``u_return.valid_q[1]`` and
-``u_return.credit_q[1]`` on ``clkbuf_leaf_38``.
+``u_return.credit_q[1]`` on ``clkbuf_leaf_38``. The lateness is there as soon
+as the route is done: on the route stage's extracted wires, before any
+repair, the three read +54.4, +73.1 and +54.6 ps (leaf drivers ``BUFx8``
+with three and four loads), and the route stage's repair and partition-pin
+balancing move them by under half a picosecond.
 
 One fix was tried on the working build and not kept: the ECO stage sized up
 the clock driver of each port register more than 36 ps after the mean
@@ -239,7 +243,9 @@ and the ECO stage's corner timing then missed setup by 29.3 ps at SS
 (``u_eu0/core_rst_n``) and hold by 25.2 ps at FF, since the drivers feed
 many other registers. The register's input path has 38 ps of setup slack
 on the late clock, so it can come at most some 35 ps earlier; a fix has to
-move that branch alone, by that much, before the route or on it.
+move those three clock pins alone, by 20 to 35 ps, on the routed wires, for
+example by moving each to a nearby net of the same tree that arrives that
+much sooner, and routing the change.
 
 Not run
 -------
