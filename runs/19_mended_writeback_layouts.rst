@@ -245,7 +245,13 @@ many other registers. The register's input path has 38 ps of setup slack
 on the late clock, so it can come at most some 35 ps earlier; a fix has to
 move those three clock pins alone, by 20 to 35 ps, on the routed wires, for
 example by moving each to a nearby net of the same tree that arrives that
-much sooner, and routing the change.
+much sooner, and routing the change. The input paths into them need the
+same gain: on the final stage's parasitics ``valid_q[1]`` has -0.6 ps and
+``valid_q[2]`` +1.2 ps of setup at SS before the ECO stage, so a clock 25 ps
+sooner asks 25 ps more of the path from ``ret_eu``. Nearby tree nets that
+arrive some 28 ps after the mean lie 12 to 20 um from ``valid_q[1]`` and
+``credit_q[1]``, and nets some 15 ps before it within 3 to 12 um of
+``valid_q[2]``.
 
 Not run
 -------
