@@ -202,8 +202,9 @@ was held):
      - 8
      - killed (out of memory)
    * - top whole run again, alone
-     - going
-     - 
+     - over 70 (DRC unfinished at the time of writing)
+     - clocks failed (port registers); every other check that had ended
+       passed
 
 Verdicts
 --------
@@ -213,6 +214,17 @@ Verdicts
     SIGNOFF PASS grf_eu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS grf_eu_rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL grf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The revision top's run, before its DRC had ended::
+
+    FAIL  clocks       19 of 22 items passed, 3381 s
+            fail port_skew/func/SS/core_clk: 0.065771 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.6593, mean 0.5935; 16 of 2643 port registers over
+            fail port_skew/func/TT/core_clk: 0.058283 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.5115, mean 0.4532; 11 of 2643 port registers over
+            fail port_skew/func/FF/core_clk: 0.054228 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.4278, mean 0.3735; 13 of 2643 port registers over
+
+Its slack, electrical, LVS, IR, routing, bench, mutants (one control
+survivor in ``u_eu1.u_issue``), equivalence, gate simulation and SDC checks
+had passed.
 
 The base top's clocks check::
 
@@ -256,8 +268,7 @@ arrive some 28 ps after the mean lie 12 to 20 um from ``valid_q[1]`` and
 Not run
 -------
 
-- The revision's top whole run on these layouts (going at the time of
-  writing), its flat timing, ``make rev2-checks`` in the chain (the working
+- The end of the revision top's whole run (its DRC), its flat timing, ``make rev2-checks`` in the chain (the working
   build's run on the same layouts passed), its equivalence proofs and bump
   comparison.
 - The base's flat timing at SS in shift mode (killed) and at FF in both
