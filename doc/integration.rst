@@ -516,8 +516,9 @@ Open items
 - The second revision's layouts of the mended writeback pass its own
   checks and the pin comparison, and its partition signed off. Its top's
   whole run failed the clocks check in the same way as the base's (16 port
-  registers, worst 65.8 ps after the mean at SS). Its flat timing and
-  equivalence proofs on these layouts are open.
+  registers, worst 65.8 ps after the mean at SS), and passed every other
+  check. Its flat timing met in all four sessions, and it is equivalent to
+  the base at both levels.
 - The hand-off views of both revisions were built and read back once on
   layouts before the mended writeback; they are to be gathered again from
   the layouts of the passing chains.

@@ -199,12 +199,24 @@ was held):
      - 86 (16 of work)
      - passed
    * - top whole run
-     - 8
+     - 109 (8 of work, then held)
      - killed (out of memory)
    * - top whole run again, alone
-     - over 70 (DRC unfinished at the time of writing)
-     - clocks failed (port registers); every other check that had ended
-       passed
+     - 79
+     - SIGNOFF FAIL (clocks)
+   * - ``make rev2-checks``
+     - 1
+     - passed
+   * - flat timing of the revision
+     - 35
+     - met in all four sessions: setup +13.9 ps (SS func), +757.5 ps (SS
+       shift); hold +13.0 ps at SS, +4.4 ps at FF in both modes
+   * - equivalence to the base (eqcheck, both levels)
+     - 5
+     - EQUIVALENT at both levels
+   * - pin comparison, bump comparison
+     - 0
+     - passed
 
 Verdicts
 --------
@@ -215,16 +227,17 @@ Verdicts
     SIGNOFF PASS grf_eu_rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL grf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-The revision top's run, before its DRC had ended::
+The revision top's run::
 
+    SIGNOFF FAIL grf_top_rev2 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
     FAIL  clocks       19 of 22 items passed, 3381 s
             fail port_skew/func/SS/core_clk: 0.065771 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.6593, mean 0.5935; 16 of 2643 port registers over
             fail port_skew/func/TT/core_clk: 0.058283 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.5115, mean 0.4532; 11 of 2643 port registers over
             fail port_skew/func/FF/core_clk: 0.054228 ns (at most 0.04165), u_send_relay0.grant_q$_DFF_P_/CLK at 0.4278, mean 0.3735; 13 of 2643 port registers over
 
-Its slack, electrical, LVS, IR, routing, bench, mutants (one control
-survivor in ``u_eu1.u_issue``), equivalence, gate simulation and SDC checks
-had passed.
+Its other checks passed: setup +13.904 ps, hold +4.235 ps, TT clock-pin
+slew 54.0 ps, power 604.23 mW, IR drop 1.80%, control mutants 95% (one
+survivor in ``u_eu1.u_issue``), ``[frozen]`` and DRC clean.
 
 The base top's clocks check::
 
@@ -268,9 +281,7 @@ arrive some 28 ps after the mean lie 12 to 20 um from ``valid_q[1]`` and
 Not run
 -------
 
-- The end of the revision top's whole run (its DRC), its flat timing, ``make rev2-checks`` in the chain (the working
-  build's run on the same layouts passed), its equivalence proofs and bump
-  comparison.
 - The base's flat timing at SS in shift mode (killed) and at FF in both
-  modes (held).
+  modes (held until the revision's chain had ended, and running when this
+  was written).
 - The hand-off views and their read-back on these layouts.

@@ -257,15 +257,15 @@ partitions.
      - 0
      - 0
      - 12,321 (SIGNOFF PASS)
-   * - mended writeback
+   * - mended writeback, chain of ``09a4704``, top run alone
      - ``grf_top`` rev2
-     - ECO (GDS)
-     - +13.9 (corner timing)
+     - ECO (GDS), whole run
+     - +13.904 (sign-off)
      - 0
-     - +4.2 (FF, both modes)
+     - +4.235 (FF, both modes)
      - 0
      - 0
-     - not measured
+     - 9,189 (SIGNOFF FAIL: clocks, port registers 65.8 ps)
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven

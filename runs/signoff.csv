@@ -48,3 +48,24 @@ grf_eu_rev2,setup_slack_ns,0.005354
 grf_eu_rev2,synth_cells,64969
 grf_eu_rev2,timed_endpoints,63883
 grf_eu_rev2,wire_length_um,1.26285e+06
+grf_top_rev2,bench_cycles,294
+grf_top_rev2,bench_throughput_pct,100
+grf_top_rev2,bench_throughput_pct_eu0,100
+grf_top_rev2,bench_throughput_pct_eu1,100
+grf_top_rev2,bench_throughput_pct_eu2,100
+grf_top_rev2,bench_throughput_pct_eu3,100
+grf_top_rev2,bench_throughput_pct_eu4,100
+grf_top_rev2,bench_throughput_pct_eu5,100
+grf_top_rev2,cell_area_um2,9189.41
+grf_top_rev2,core_area_um2,371438
+grf_top_rev2,die_area_um2,374650
+grf_top_rev2,excepted_endpoints,292
+grf_top_rev2,exceptions,24
+grf_top_rev2,hold_slack_ns,0.004235
+grf_top_rev2,max_delays_ns,15.833
+grf_top_rev2,period_ns,0.833
+grf_top_rev2,power_mw,604.226
+grf_top_rev2,setup_slack_ns,0.013904
+grf_top_rev2,synth_cells,25130
+grf_top_rev2,timed_endpoints,71349
+grf_top_rev2,wire_length_um,3.82314e+06
