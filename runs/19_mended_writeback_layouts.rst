@@ -171,8 +171,9 @@ includes 7 minutes held for memory):
      - 1
      - passed
    * - flat timing
-     - SS pair 18; FF held
-     - SS func met (+3.9 ps setup, +22.5 ps hold); SS shift killed (out of memory); FF sessions held behind the revision's runs
+     - SS pair 18; FF pair 22, after the revision's chain
+     - SS func met (+3.9 ps setup, +22.5 ps hold); SS shift killed (out of
+       memory); FF met in both modes (+176.2 ps setup, +1.4 ps hold)
    * - top whole run again, alone
      - 80
      - SIGNOFF FAIL (clocks)
@@ -281,7 +282,6 @@ arrive some 28 ps after the mean lie 12 to 20 um from ``valid_q[1]`` and
 Not run
 -------
 
-- The base's flat timing at SS in shift mode (killed) and at FF in both
-  modes (held until the revision's chain had ended, and running when this
-  was written).
+- The base's flat timing at SS in shift mode (killed; running again,
+  alone, when this was written).
 - The hand-off views and their read-back on these layouts.
