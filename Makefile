@@ -214,7 +214,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call layout,flow/grf_top/clock.tcl,$(TOP)/4_cts.log)
 
 TOP_ROUTE_INPUTS = $(TOP)/4_cts.odb $(EU_VIEW_FILES) constraints/grf_top.func.sdc flow/common.tcl tools/layout_hooks.tcl \
-	flow/grf_top/setup.tcl flow/grf_top/route.tcl
+	flow/grf_top/setup.tcl flow/port_clocks.tcl flow/grf_top/route.tcl
 
 $(TOP)/5_route.stamp: FORCE $(TOP)/4_cts.odb
 	$(call write_stamp,$(TOP_ROUTE_INPUTS))

@@ -110,7 +110,7 @@ $(REV2_TOP)/4_cts.odb: $(REV2_TOP)/4_cts.stamp
 
 $(REV2_TOP)/5_route.stamp: FORCE $(REV2_TOP)/4_cts.odb
 	$(call write_stamp,$(REV2_TOP)/4_cts.odb $(REV2_EU_VIEW_FILES) constraints/grf_top.func.sdc \
-		$(REV2_COMMON) eco/grf_top/setup.tcl eco/grf_top/route.tcl)
+		$(REV2_COMMON) flow/port_clocks.tcl eco/grf_top/setup.tcl eco/grf_top/route.tcl)
 
 $(REV2_TOP)/5_route.odb: $(REV2_TOP)/5_route.stamp
 	$(call layout,eco/grf_top/route.tcl,$(REV2_TOP)/5_route.log)
