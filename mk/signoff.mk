@@ -19,6 +19,11 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_EU_JOBS ?= 5
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_RECORD ?= --record
+# Both chains may run side by side on one machine when SIGNOFF_LOCK names one lock file for both: the steps
+# that take most memory (a top's whole run, about 30 GB at its peak, and flat timing, two sessions of about
+# 12 GB) then wait for the lock and run one at a time, while the partitions' runs and the layout builds go on.
+SIGNOFF_LOCK ?=
+heavy = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )
 
 # $(call chain_step,LOG,NAME,COMMAND) runs COMMAND, logs its duration and exit code, and clears status on failure.
 define chain_step
@@ -40,10 +45,10 @@ signoff:
 	$(call chain_step,$(BASE_STEPS),grf_top-layout,$(MAKE) grf_top-final grf_top-result); \
 	wait $$eu_run || status=1; \
 	$(call chain_step,$(BASE_STEPS),grf_top-signoff,\
-		signoff run signoff/grf_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_top); \
+		$(heavy)signoff run signoff/grf_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_top); \
 	$(call chain_step,$(BASE_STEPS),checks,$(MAKE) -s checks SCAN_STAGE=7_eco); \
 	$(call chain_step,$(BASE_STEPS),check-pins-cases,$(MAKE) -s check-pins-cases); \
-	$(call chain_step,$(BASE_STEPS),flat-timing,$(MAKE) flat-timing); \
+	$(call chain_step,$(BASE_STEPS),flat-timing,$(heavy)$(MAKE) flat-timing); \
 	echo "chain base status $$status" >> $(BASE_STEPS); cat $(BASE_STEPS); \
 	exit $$status
 
@@ -60,9 +65,9 @@ signoff-rev2:
 	$(call chain_step,$(REV2_STEPS),grf_top_rev2-layout,$(MAKE) rev2-grf_top-final); \
 	wait $$eu_run || status=1; \
 	$(call chain_step,$(REV2_STEPS),grf_top_rev2-signoff,\
-		signoff run signoff/grf_top_rev2.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_top_rev2); \
+		$(heavy)signoff run signoff/grf_top_rev2.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_top_rev2); \
 	$(call chain_step,$(REV2_STEPS),rev2-checks,$(MAKE) -s rev2-checks); \
-	$(call chain_step,$(REV2_STEPS),rev2-flat-timing,$(MAKE) rev2-flat-timing); \
+	$(call chain_step,$(REV2_STEPS),rev2-flat-timing,$(heavy)$(MAKE) rev2-flat-timing); \
 	$(call chain_step,$(REV2_STEPS),rev2-equivalence,$(MAKE) rev2-grf_eu-equivalence rev2-grf_top-equivalence); \
 	$(call chain_step,$(REV2_STEPS),pins-compare,$(MAKE) -s pins-compare); \
 	$(call chain_step,$(REV2_STEPS),check-bumps,$(MAKE) -s check-bumps); \
