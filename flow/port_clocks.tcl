@@ -47,35 +47,75 @@ proc port_registers {clock} {
 # clock's registers (41.7 ps at 1.2 GHz). The tree balances them on estimated wires, and on routed wires a
 # long branch can come out later than that. The port registers whose clock lies more than limit ps from the
 # mean are taken in groups, one for each net that clocks them now, the farthest first. For each group these
-# changes are tried, each timed in place:
-# - straight onto a leaf net of the same tree (registers only, at most 45 ps of slew at them) with a pin
+# changes, of those that kinds names, are tried, each timed in place:
+# - straight: onto a leaf net of the same tree (registers only, at most 45 ps of slew at them) with a pin
 #   within reach um of the group's middle;
-# - through a clock buffer of its own (master) beside the group, fed from any net of the tree within reach;
-# - for a late group, its own clock driver one or more steps larger, up to BUFx24.
+# - buffer: through a clock buffer of its own (master) beside the group, fed from any net of the tree
+#   within reach;
+# - size: for a late group, its own clock driver one or more steps larger, up to BUFx24 (parent: the
+#   driver of that driver's net too);
+# - feed: for a late group, its clock driver fed from another net of the tree within reach of the driver.
 # Registers straight on a trunk net would take its slew, which on the long trunk wires reaches over 100 ps,
 # where sign-off allows 60 at TT. The moves are tried in the order of an estimate (the latest arrival at
 # the net's pins, 0.15 ps/um to the new pin, 20 ps for a buffer), twelve at most. A change can slow a
 # shared net and so other registers, so each is judged by the excess of every port register over the limit
 # (summed in squares, with the mean as it then stands); the change with the least is kept if it is less
-# than without any, and at most 50 ps of slew reaches the group's clock pins. Nets that feed a macro's
+# than without any, at most 50 ps of slew reaches the group's clock pins, and no flop that the group's
+# own net does not clock moves by more than 3 ps (a buffer fed from a trunk net 85 um away put the reset
+# synchronizer 12 ps later, and the reset paths into the partitions 7 ps short). The groups are taken twice,
+# since a change for one can leave room for a better one for another. Nets that feed a macro's
 # clock pin are left alone. The changes go on the database unplaced and unrouted: the caller legalizes and
 # routes them. With apply 0 the changes are only listed and undone. Returns the registers moved.
-proc port_clock_figure {registers late all clock limit} {
-    set mean [mean_flop_arrival $clock]
-    set values [lmap register $registers { get_property [get_pins $register/CLK] arrival_max_rise }]
+# Late clock arrivals at a clock's flops (as mean_flop_arrival takes them), as a dict by register.
+proc flop_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            dict set arrivals [get_full_name $cell] $arrival
+        }
+    }
+    return $arrivals
+}
+
+# A group's figures as the design stands: its farthest register from the mean on its side, the worst slew
+# at its clock pins, the excess of every port register over the limit summed in squares (with the mean as
+# it then stands), and the largest change of clock arrival at any other flop, from before, that the group's
+# own net (home) does not clock.
+proc port_clock_figure {registers late all clock limit before home} {
+    set now [flop_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $now]] / [dict size $now]}]
+    set values [lmap register $registers { dict get $now $register }]
     set slews [lmap register $registers { get_property [get_pins $register/CLK] slew_max }]
     set excess 0.0
     foreach register $all {
-        set over [expr {abs([get_property [get_pins $register/CLK] arrival_max_rise] - $mean) - $limit}]
+        set over [expr {abs([dict get $now $register] - $mean) - $limit}]
         if {$over > 0} {
             set excess [expr {$excess + $over * $over}]
         }
     }
+    set exempt {}
+    foreach iterm [$home getITerms] {
+        dict set exempt [[$iterm getInst] getName] 1
+    }
+    foreach register $registers {
+        dict set exempt $register 1
+    }
+    set collateral 0.0
+    dict for {register arrival} $now {
+        if {![dict exists $exempt $register] && [dict exists $before $register]} {
+            set collateral [expr {max($collateral, abs($arrival - [dict get $before $register]))}]
+        }
+    }
     set farthest [expr {$late ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
-    list [expr {$farthest - $mean}] [tcl::mathfunc::max {*}$slews] $excess
+    list [expr {$farthest - $mean}] [tcl::mathfunc::max {*}$slews] $excess $collateral
 }
 
-proc move_port_register_clocks {clock limit aim reach master apply} {
+proc move_port_register_clocks {clock limit aim reach master kinds shift apply} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer [[ord::get_db] findMaster $master]
@@ -136,19 +176,24 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
     # The farthest group first.
     set order {}
     dict for {key registers} $groups {
-        lassign [port_clock_figure $registers [lindex $key 1] {} $clock $limit] offset
+        lassign [port_clock_figure $registers [lindex $key 1] {} $clock $limit {} [lindex $key 0]] offset
         lappend order [list [expr {abs($offset)}] $key]
     }
     set moved {}
     set added 0
-    foreach item [lsort -real -decreasing -index 0 $order] {
+    # Two passes: a change for one group can leave room for a better one for another.
+    set order [lsort -real -decreasing -index 0 $order]
+    set pass 0
+    foreach item [concat $order $order] {
+        incr pass
         set key [lindex $item 1]
         set registers [dict get $groups $key]
-        lassign $key home late
+        set late [lindex $key 1]
+        set home [[$block findITerm [lindex $registers 0]/CLK] getNet]
         set names [join $registers ", "]
-        lassign [port_clock_figure $registers $late $all $clock $limit] offset slew excess
+        set before [flop_arrivals $clock]
+        lassign [port_clock_figure $registers $late $all $clock $limit $before $home] offset slew excess
         if {abs($offset) <= $limit} {
-            puts [format "clock: %s now %+.1f ps from the mean, left" $names $offset]
             continue
         }
         set mean [mean_flop_arrival $clock]
@@ -172,12 +217,14 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
             if {$near > $reach} {
                 continue
             }
-            if {$leaf} {
+            if {$leaf && "straight" in $kinds} {
                 set estimate [expr {$latest + 0.15 * $near}]
                 lappend options [list [expr {abs($estimate - $target)}] $net $near straight]
             }
-            set estimate [expr {$latest + 0.15 * $near + 20.0}]
-            lappend options [list [expr {abs($estimate - $target)}] $net $near buffer]
+            if {"buffer" in $kinds} {
+                set estimate [expr {$latest + 0.15 * $near + 20.0}]
+                lappend options [list [expr {abs($estimate - $target)}] $net $near buffer]
+            }
         }
         set options [lrange [lsort -real -index 0 $options] 0 11]
         set copy [odb::dbInst_create $block $buffer port_clock_[expr {$added + 1}]]
@@ -197,8 +244,8 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
             if {$how eq "buffer"} {
                 [$copy findITerm A] connect $net
             }
-            lassign [port_clock_figure $registers $late $all $clock $limit] now slew after
-            if {$slew <= 50.0 && $after < [lindex $best 0]} {
+            lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
+            if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
                 set best [list $after $now $slew $how $net $near]
             }
             if {$how eq "buffer"} {
@@ -209,25 +256,82 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
             $iterm disconnect
             $iterm connect $home
         }
-        set driver [[net_driver $home] getInst]
-        set original [$driver getMaster]
-        set step [lsearch $sizes [$original getName]]
-        if {$late && $step >= 0} {
-            foreach name [lrange $sizes [expr {$step + 1}] end] {
-                $driver swapMaster [[ord::get_db] findMaster $name]
-                lassign [port_clock_figure $registers $late $all $clock $limit] now slew after
-                if {$slew <= 50.0 && $after < [lindex $best 0]} {
-                    set best [list $after $now $slew size $name]
+        # The group's clock driver and the driver of that driver's net.
+        set drivers [list [[net_driver $home] getInst]]
+        set parent [net_driver [[[lindex $drivers 0] findITerm A] getNet]]
+        if {"parent" in $kinds && $parent ne "NULL" && [is_repeater [$parent getInst]]} {
+            lappend drivers [$parent getInst]
+        }
+        # A late group's clock driver fed from another net of the tree within reach of it, nearest first by
+        # the estimate, with the driver's own delay as it stands.
+        set driver [lindex $drivers 0]
+        set input [$driver findITerm A]
+        set feed [$input getNet]
+        if {$late && "feed" in $kinds && [is_repeater $driver]} {
+            set ix [[$input getBBox] xCenter]
+            set iy [[$input getBBox] yCenter]
+            set name [$driver getName]
+            # From the driver's input to the group's farthest register, as it stands.
+            set stage [expr {$mean + $offset - [get_property [get_pins $name/A] arrival_max_rise]}]
+            set feeds {}
+            foreach item $nets {
+                lassign $item net latest pins
+                if {$net eq $feed || $net eq $home} {
+                    continue
+                }
+                set near ""
+                foreach pin $pins {
+                    set distance [expr {double(abs([lindex $pin 0] - $ix) + abs([lindex $pin 1] - $iy)) / $dbu}]
+                    if {$near eq "" || $distance < $near} {
+                        set near $distance
+                    }
+                }
+                if {$near <= $reach} {
+                    set estimate [expr {$latest + 0.15 * $near + $stage}]
+                    lappend feeds [list [expr {abs($estimate - $target)}] $net $near]
                 }
             }
-            $driver swapMaster $original
+            foreach option [lrange [lsort -real -index 0 $feeds] 0 11] {
+                lassign $option -> net near
+                $input disconnect
+                $input connect $net
+                lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
+                if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
+                    set best [list $after $now $slew feed $net $near]
+                }
+                $input disconnect
+                $input connect $feed
+            }
+        }
+        if {$late && "size" in $kinds} {
+            foreach driver $drivers {
+                set original [$driver getMaster]
+                set step [lsearch $sizes [$original getName]]
+                if {$step < 0} {
+                    continue
+                }
+                foreach name [lrange $sizes [expr {$step + 1}] end] {
+                    $driver swapMaster [[ord::get_db] findMaster $name]
+                    lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
+                    if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
+                        set best [list $after $now $slew size $name $driver $original]
+                    }
+                }
+                $driver swapMaster $original
+            }
         }
         lassign $best after now slew how net near
+        if {$how eq "size"} {
+            lassign $best after now slew how net driver original
+        }
         if {$how ne "buffer"} {
             odb::dbInst_destroy $copy
             odb::dbNet_destroy $out_net
         }
         if {$how eq "stay"} {
+            if {$pass > [llength $order]} {
+                continue
+            }
             puts [format "clock: %s %+.1f ps from the mean, left: no change within %s um brings the port registers nearer" \
                 $names $offset $reach]
             continue
@@ -237,12 +341,17 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
             set what "buffer [$copy getName] from [$net getName] ([format %.1f $near] um away)"
         } elseif {$how eq "straight"} {
             set what "straight onto [$net getName] ([format %.1f $near] um away)"
+        } elseif {$how eq "feed"} {
+            set what "driver [[lindex $drivers 0] getName] fed from [$net getName] ([format %.1f $near] um away)"
         } else {
             set what "driver [$driver getName] sized from [$original getName] to $net"
         }
         if {$apply} {
             if {$how eq "size"} {
                 $driver swapMaster [[ord::get_db] findMaster $net]
+            } elseif {$how eq "feed"} {
+                $input disconnect
+                $input connect $net
             } else {
                 foreach iterm $iterms {
                     $iterm disconnect
@@ -261,5 +370,5 @@ proc move_port_register_clocks {clock limit aim reach master apply} {
             $names $offset $what $now $slew $excess $after]
         lappend moved {*}$registers
     }
-    return $moved
+    return [lsort -unique $moved]
 }

@@ -89,10 +89,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # (u_return.valid_q[1] and [2], u_return.credit_q[1]; +6 ps on the tree stage's estimate).
 # Port registers more than 36 ps from the mean, in groups by the net that clocks them, move to another net
 # of the tree (straight onto a leaf net, or through a buffer of their own from any net within 100 um), or
-# have their clock driver sized up, whichever leaves the port registers least over 36 ps
-# (flow/port_clocks.tcl); the repair below restores setup on their input paths and hold on their outputs.
+# have their clock driver sized up, whichever leaves the port registers least over 36 ps and moves no other
+# flop by more than 3 ps (flow/port_clocks.tcl); the repair below restores setup on their input paths and
+# hold on their outputs.
 source flow/port_clocks.tcl
-move_port_register_clocks core_clk 36 10 100 BUFx4f_ASAP7_75t_L 1
+move_port_register_clocks core_clk 36 10 100 BUFx4f_ASAP7_75t_L {straight buffer size} 3 1
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
