@@ -43,29 +43,6 @@ proc port_registers {clock} {
     return [dict keys $found]
 }
 
-# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival at the
-# clock's registers (41.7 ps at 1.2 GHz). The tree balances them on estimated wires, and on routed wires a
-# long branch can come out later than that. The port registers whose clock lies more than limit ps from the
-# mean are taken in groups, one for each net that clocks them now, the farthest first. For each group these
-# changes, of those that kinds names, are tried, each timed in place:
-# - straight: onto a leaf net of the same tree (registers only, at most 45 ps of slew at them) with a pin
-#   within reach um of the group's middle;
-# - buffer: through a clock buffer of its own (master) beside the group, fed from any net of the tree
-#   within reach;
-# - size: for a late group, its own clock driver one or more steps larger, up to BUFx24 (parent: the
-#   driver of that driver's net too);
-# - feed: for a late group, its clock driver fed from another net of the tree within reach of the driver.
-# Registers straight on a trunk net would take its slew, which on the long trunk wires reaches over 100 ps,
-# where sign-off allows 60 at TT. The moves are tried in the order of an estimate (the latest arrival at
-# the net's pins, 0.15 ps/um to the new pin, 20 ps for a buffer), twelve at most. A change can slow a
-# shared net and so other registers, so each is judged by the excess of every port register over the limit
-# (summed in squares, with the mean as it then stands); the change with the least is kept if it is less
-# than without any, at most 50 ps of slew reaches the group's clock pins, and no flop that the group's
-# own net does not clock moves by more than 3 ps (a buffer fed from a trunk net 85 um away put the reset
-# synchronizer 12 ps later, and the reset paths into the partitions 7 ps short). The groups are taken twice,
-# since a change for one can leave room for a better one for another. Nets that feed a macro's
-# clock pin are left alone. The changes go on the database unplaced and unrouted: the caller legalizes and
-# routes them. With apply 0 the changes are only listed and undone. Returns the registers moved.
 # Late clock arrivals at a clock's flops (as mean_flop_arrival takes them), as a dict by register.
 proc flop_arrivals {clock} {
     set arrivals {}
@@ -83,17 +60,17 @@ proc flop_arrivals {clock} {
 }
 
 # A group's figures as the design stands: its farthest register from the mean on its side, the worst slew
-# at its clock pins, the excess of every port register over the limit summed in squares (with the mean as
+# at its clock pins, the excess of every port register over goal ps summed in squares (with the mean as
 # it then stands), and the largest change of clock arrival at any other flop, from before, that the group's
 # own net (home) does not clock.
-proc port_clock_figure {registers late all clock limit before home} {
+proc port_clock_figure {registers late all clock goal before home} {
     set now [flop_arrivals $clock]
     set mean [expr {[tcl::mathop::+ {*}[dict values $now]] / [dict size $now]}]
     set values [lmap register $registers { dict get $now $register }]
     set slews [lmap register $registers { get_property [get_pins $register/CLK] slew_max }]
     set excess 0.0
     foreach register $all {
-        set over [expr {abs([dict get $now $register] - $mean) - $limit}]
+        set over [expr {abs([dict get $now $register] - $mean) - $goal}]
         if {$over > 0} {
             set excess [expr {$excess + $over * $over}]
         }
@@ -115,7 +92,45 @@ proc port_clock_figure {registers late all clock limit before home} {
     list [expr {$farthest - $mean}] [tcl::mathfunc::max {*}$slews] $excess $collateral
 }
 
-proc move_port_register_clocks {clock limit aim reach master kinds shift apply} {
+# Whether a change (its excess and its group's farthest offset) beats the best so far: less excess, to the
+# nearest ps2, or as much and the group nearer aim ps from the mean on the side where it started.
+proc port_clock_better {excess offset best aim late} {
+    set this [expr {round($excess)}]
+    set that [expr {round([lindex $best 0])}]
+    if {$this != $that} {
+        return [expr {$this < $that}]
+    }
+    set side [expr {$late ? $aim : -$aim}]
+    expr {abs($offset - $side) < abs([lindex $best 1] - $side)}
+}
+
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival at the
+# clock's registers (41.7 ps at 1.2 GHz). The tree balances them on estimated wires, and on routed wires a
+# long branch can come out later than that. The port registers whose clock lies more than limit ps from the
+# mean are taken in groups, one for each net that clocks them now, the farthest first. For each group these
+# changes, of those that kinds names, are tried, each timed in place:
+# - straight: onto a leaf net of the same tree (registers only, at most 45 ps of slew at them) with a pin
+#   within reach um of the group's middle;
+# - buffer: through a clock buffer of its own (master) beside the group, fed from any net of the tree
+#   within reach;
+# - pair: the same through two such buffers in a row, for a group whose only nets within reach come
+#   too early for one;
+# - size: for a late group, its own clock driver one or more steps larger, up to BUFx24 (parent: the
+#   driver of that driver's net too);
+# - feed: for a late group, its clock driver fed from another net of the tree within reach of the driver.
+# Registers straight on a trunk net would take its slew, which on the long trunk wires reaches over 100 ps,
+# where sign-off allows 60 at TT. The moves are tried in the order of an estimate (the latest arrival at
+# the net's pins, 0.15 ps/um to the new pin, 20 ps for each buffer), 24 at most. A change can slow a
+# shared net and so other registers, so each is judged by the excess of every port register over goal ps,
+# a margin inside the limit, summed in squares with the mean as it then stands, and then by the group's
+# distance from aim ps on its side of the mean. The best change is kept if it has less excess than none,
+# at most 50 ps of slew reaches the group's clock pins, and no flop that the group's own net does not clock
+# moves by more than shift ps (a buffer fed from a trunk net 85 um away put the reset synchronizer 12 ps
+# later, and the reset paths into the partitions 7 ps short). The groups are taken twice, since a change
+# for one can leave room for a better one for another. Nets that feed a macro's clock pin are left alone.
+# The changes go on the database unplaced and unrouted: the caller legalizes and routes them. With apply 0
+# the changes are only listed and undone. Returns the registers moved.
+proc move_port_register_clocks {clock limit goal aim reach master kinds shift apply} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer [[ord::get_db] findMaster $master]
@@ -176,7 +191,7 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
     # The farthest group first.
     set order {}
     dict for {key registers} $groups {
-        lassign [port_clock_figure $registers [lindex $key 1] {} $clock $limit {} [lindex $key 0]] offset
+        lassign [port_clock_figure $registers [lindex $key 1] {} $clock $goal {} [lindex $key 0]] offset
         lappend order [list [expr {abs($offset)}] $key]
     }
     set moved {}
@@ -192,7 +207,7 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
         set home [[$block findITerm [lindex $registers 0]/CLK] getNet]
         set names [join $registers ", "]
         set before [flop_arrivals $clock]
-        lassign [port_clock_figure $registers $late $all $clock $limit $before $home] offset slew excess
+        lassign [port_clock_figure $registers $late $all $clock $goal $before $home] offset slew excess
         if {abs($offset) <= $limit} {
             continue
         }
@@ -225,14 +240,24 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
                 set estimate [expr {$latest + 0.15 * $near + 20.0}]
                 lappend options [list [expr {abs($estimate - $target)}] $net $near buffer]
             }
+            if {"pair" in $kinds} {
+                set estimate [expr {$latest + 0.15 * $near + 40.0}]
+                lappend options [list [expr {abs($estimate - $target)}] $net $near pair]
+            }
         }
-        set options [lrange [lsort -real -index 0 $options] 0 11]
+        set options [lrange [lsort -real -index 0 $options] 0 23]
         set copy [odb::dbInst_create $block $buffer port_clock_[expr {$added + 1}]]
         set out_net [odb::dbNet_create $block port_clock_net_[expr {$added + 1}]]
         $out_net setSigType CLOCK
         [$copy findITerm Y] connect $out_net
         $copy setLocation [expr {round($x) - [$buffer getWidth]}] [[[[lindex $iterms 0] getInst] getBBox] yMin]
         $copy setPlacementStatus PLACED
+        set first [odb::dbInst_create $block $buffer port_clock_[expr {$added + 1}]_a]
+        set mid_net [odb::dbNet_create $block port_clock_net_[expr {$added + 1}]_a]
+        $mid_net setSigType CLOCK
+        [$first findITerm Y] connect $mid_net
+        $first setLocation [expr {round($x) - 2 * [$buffer getWidth]}] [[[[lindex $iterms 0] getInst] getBBox] yMin]
+        $first setPlacementStatus PLACED
         global_connect
         set best [list $excess $offset $slew stay]
         foreach option $options {
@@ -243,13 +268,19 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
             }
             if {$how eq "buffer"} {
                 [$copy findITerm A] connect $net
+            } elseif {$how eq "pair"} {
+                [$copy findITerm A] connect $mid_net
+                [$first findITerm A] connect $net
             }
-            lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
-            if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
+            lassign [port_clock_figure $registers $late $all $clock $goal $before $home] now slew after moved_by
+            if {$slew <= 50.0 && $moved_by <= $shift && [port_clock_better $after $now $best $aim $late]} {
                 set best [list $after $now $slew $how $net $near]
             }
-            if {$how eq "buffer"} {
+            if {$how in {buffer pair}} {
                 [$copy findITerm A] disconnect
+            }
+            if {$how eq "pair"} {
+                [$first findITerm A] disconnect
             }
         }
         foreach iterm $iterms {
@@ -295,8 +326,8 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
                 lassign $option -> net near
                 $input disconnect
                 $input connect $net
-                lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
-                if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
+                lassign [port_clock_figure $registers $late $all $clock $goal $before $home] now slew after moved_by
+                if {$slew <= 50.0 && $moved_by <= $shift && [port_clock_better $after $now $best $aim $late]} {
                     set best [list $after $now $slew feed $net $near]
                 }
                 $input disconnect
@@ -312,8 +343,8 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
                 }
                 foreach name [lrange $sizes [expr {$step + 1}] end] {
                     $driver swapMaster [[ord::get_db] findMaster $name]
-                    lassign [port_clock_figure $registers $late $all $clock $limit $before $home] now slew after moved_by
-                    if {$slew <= 50.0 && $moved_by <= $shift && $after < [lindex $best 0]} {
+                    lassign [port_clock_figure $registers $late $all $clock $goal $before $home] now slew after moved_by
+                    if {$slew <= 50.0 && $moved_by <= $shift && [port_clock_better $after $now $best $aim $late]} {
                         set best [list $after $now $slew size $name $driver $original]
                     }
                 }
@@ -324,7 +355,11 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
         if {$how eq "size"} {
             lassign $best after now slew how net driver original
         }
-        if {$how ne "buffer"} {
+        if {$how ne "pair"} {
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $mid_net
+        }
+        if {$how ni {buffer pair}} {
             odb::dbInst_destroy $copy
             odb::dbNet_destroy $out_net
         }
@@ -339,6 +374,9 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
         if {$how eq "buffer"} {
             incr added
             set what "buffer [$copy getName] from [$net getName] ([format %.1f $near] um away)"
+        } elseif {$how eq "pair"} {
+            incr added
+            set what "buffers [$first getName] and [$copy getName] from [$net getName] ([format %.1f $near] um away)"
         } elseif {$how eq "straight"} {
             set what "straight onto [$net getName] ([format %.1f $near] um away)"
         } elseif {$how eq "feed"} {
@@ -359,11 +397,18 @@ proc move_port_register_clocks {clock limit aim reach master kinds shift apply} 
                 }
                 if {$how eq "buffer"} {
                     [$copy findITerm A] connect $net
+                } elseif {$how eq "pair"} {
+                    [$copy findITerm A] connect $mid_net
+                    [$first findITerm A] connect $net
                 }
             }
-        } elseif {$how eq "buffer"} {
+        } elseif {$how in {buffer pair}} {
             odb::dbInst_destroy $copy
             odb::dbNet_destroy $out_net
+            if {$how eq "pair"} {
+                odb::dbInst_destroy $first
+                odb::dbNet_destroy $mid_net
+            }
             incr added -1
         }
         puts [format "clock: %s %+.1f ps from the mean, %s: %+.1f ps, slew %.1f ps, port registers' excess %.0f to %.0f ps2" \

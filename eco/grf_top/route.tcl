@@ -41,6 +41,24 @@ extract_routed_wires
 report_stage_timing $build/5_route_detailed_timing.rpt
 save_stage $build 5_route_detailed
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 41.7 ps of the mean clock arrival at the top's
+# registers. Routed, the tree came out 66 ps late at a send relay's grant register (u_send_relay0.grant_q,
+# the last of scan chain 8) and 42 to 46 ps late at the dispatch relays' count and ready registers. These
+# share leaf nets fed over 70 um of trunk with 75 ps of slew, which no buffer of their own avoids, so the
+# revision also allows sizing the driver of a group's driver and feeding a group's driver from another net.
+# Port registers more than 36 ps from the mean, in groups by the net that clocks them, move to another net
+# of the tree or get clock buffers of their own, whichever leaves the port registers least over 30 ps and
+# moves no other flop by more than 5 ps (flow/port_clocks.tcl). This comes before the routed repair,
+# which then sizes their data paths and places hold cells for the clocks as they end up.
+source flow/port_clocks.tcl
+global_route -start_incremental
+move_port_register_clocks core_clk 36 30 10 100 BUFx4f_ASAP7_75t_L {straight buffer pair size parent feed} 5 1
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+extract_routed_wires
+
 # ROUTED TIMING
 # The repair also moves the clocks of late registers, which puts the top's flops later than the tree
 # left them. Setup is repaired to 10 ps over the aim, as in the base.
@@ -93,19 +111,6 @@ foreach inst $partition_insts {
         $offset $target $count $removed]
 }
 
-# PORT REGISTER CLOCKS
-# Sign-off holds the registers on port paths within 41.7 ps of the mean clock arrival at the top's
-# registers. Routed, the tree came out 66 ps late at a send relay's grant register (u_send_relay0.grant_q,
-# the last of scan chain 8) and 42 to 46 ps late at the dispatch relays' count and ready registers.
-# Port registers more than 36 ps from the mean, in groups by the net that clocks them, move to another net
-# of the tree (straight onto a leaf net, or through a buffer of their own from any net within 100 um), have
-# their clock driver or its driver sized up, or have their clock driver fed from another net within 100 um,
-# whichever leaves the port registers least over 36 ps and moves no other flop by more than 5 ps
-# (flow/port_clocks.tcl). The dispatch relays' registers share leaf nets fed over 70 um of trunk with 75 ps
-# of slew, which no buffer of their own avoids, so the revision allows the last two kinds; the repair below
-# restores setup on their input paths and hold on their outputs.
-source flow/port_clocks.tcl
-move_port_register_clocks core_clk 36 10 100 BUFx4f_ASAP7_75t_L {straight buffer size parent feed} 5 1
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7

@@ -40,6 +40,23 @@ extract_routed_wires
 report_stage_timing $build/5_route_detailed_timing.rpt
 save_stage $build 5_route_detailed
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 41.7 ps of the mean clock arrival at the top's
+# registers. Routed, one branch of the tree came out 50 to 74 ps late at three return-relay registers
+# (u_return.valid_q[1] and [2], u_return.credit_q[1]; +6 ps on the tree stage's estimate): the trunk net
+# that feeds their leaf buffers spans 170 um, and its far pins see 95 to 125 ps of slew.
+# Port registers more than 36 ps from the mean, in groups by the net that clocks them, move to another net
+# of the tree or get clock buffers of their own, whichever leaves the port registers least over 30 ps and
+# moves no other flop by more than 4 ps (flow/port_clocks.tcl). This comes before the routed repair,
+# which then sizes their data paths and places hold cells for the clocks as they end up.
+source flow/port_clocks.tcl
+global_route -start_incremental
+move_port_register_clocks core_clk 36 30 10 100 BUFx4f_ASAP7_75t_L {straight buffer pair size} 4 1
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+extract_routed_wires
+
 # ROUTED CLOCK TREE
 # The tree is balanced on estimated wires. Routed, the short branches near the root came out up to 40 ps
 # sooner and the long ones to the far relays a little later, so the top's flops spread from 630 to 711 ps at
@@ -83,17 +100,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts [format "clock: %s flops %+.1f ps from the top's mean %.1f ps, %d buffers added" $name $offset $target $count]
 }
 
-# PORT REGISTER CLOCKS
-# Sign-off holds the registers on port paths within 41.7 ps of the mean clock arrival at the top's
-# registers. Routed, one branch of the tree came out 50 to 69 ps late at three return-relay registers
-# (u_return.valid_q[1] and [2], u_return.credit_q[1]; +6 ps on the tree stage's estimate).
-# Port registers more than 36 ps from the mean, in groups by the net that clocks them, move to another net
-# of the tree (straight onto a leaf net, or through a buffer of their own from any net within 100 um), or
-# have their clock driver sized up, whichever leaves the port registers least over 36 ps and moves no other
-# flop by more than 3 ps (flow/port_clocks.tcl); the repair below restores setup on their input paths and
-# hold on their outputs.
-source flow/port_clocks.tcl
-move_port_register_clocks core_clk 36 10 100 BUFx4f_ASAP7_75t_L {straight buffer size} 3 1
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
