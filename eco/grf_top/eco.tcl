@@ -37,8 +37,11 @@ restrict_cells
 # sized up by hand, the only cells that change, and routed again.
 set setup_ends [listed_endpoints setup [list $build/6_final_corner_timing/func_SS.rpt]]
 set setup_goals {}
+# Only a register's own endpoints can have their clock moved; a partition pin (the reset into u_eu5 was
+# listed at +0.8 ps) has only its buffers sized.
 dict for {endpoint slack} $setup_ends {
-    if {$slack < 3} {
+    set cell [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+    if {$slack < 3 && [get_pins -quiet $cell/CLK] ne ""} {
         dict set setup_goals $endpoint [expr {[pin_slack $endpoint max] + 3 - $slack}]
     }
 }
