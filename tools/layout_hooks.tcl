@@ -42,3 +42,10 @@ proc use_extraction_rules {rules} {
 proc extract_routed_wires {} {
     extract_parasitics -for_timing
 }
+
+# Every net priced exactly (extract_parasitics -exact), where the default prices only clock nets, nets
+# near the worst slack or a limit and a sample exactly, and reads the others within about 2% (small nets
+# 5%), which can miss a limit that sign-off's extraction then finds.
+proc extract_routed_wires_exactly {} {
+    extract_parasitics -for_timing -exact
+}
