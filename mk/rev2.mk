@@ -125,8 +125,8 @@ $(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.def $(REV2_TOP)/6_final.v &: $(REV2_
 
 $(REV2_TOP)/7_eco.stamp: FORCE $(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.spef $(REV2_TOP)/6_final_corner_timing.rpt
 	$(call write_stamp,$(REV2_TOP)/6_final.odb $(REV2_TOP)/6_final.spef $(REV2_TOP)/6_final_corner_timing.rpt \
-		$(REV2_EU_VIEW_FILES) constraints/grf_top.func.sdc $(REV2_COMMON) flow/mend.tcl eco/grf_top/setup.tcl \
-		eco/grf_top/eco.tcl)
+		$(REV2_EU_VIEW_FILES) constraints/grf_top.func.sdc $(REV2_COMMON) flow/mend.tcl flow/port_clocks.tcl \
+		eco/grf_top/setup.tcl eco/grf_top/eco.tcl)
 
 $(REV2_TOP)/7_eco.odb $(REV2_TOP)/7_eco.def $(REV2_TOP)/7_eco.v &: $(REV2_TOP)/7_eco.stamp
 	$(call layout,eco/grf_top/eco.tcl,$(REV2_TOP)/7_eco.log)

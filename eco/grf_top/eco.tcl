@@ -28,6 +28,23 @@ report_stage_timing $build/7_eco_before_timing.rpt
 # timing, so both margins were 8 ps; setup now asks 12, as in the base. The top's rows are under a tenth
 # full, so setup repair may spend area freely.
 remove_fillers
+
+# PORT REGISTER CLOCKS
+# The route stage's own extraction prices most nets quickly, and on it no port register lay more than
+# 36 ps from the mean, while sign-off's extraction of the final stage put u_send_relay0.grant_q 42 ps and
+# 14 groups of the dispatch relays' tail registers 40 to 42 ps after it, against sign-off's 41.7 ps. Here
+# the timing is on the final stage's sign-off extraction, so the port register step (flow/port_clocks.tcl)
+# runs again before the repair, in an incremental route of its own, for groups over 40 ps, judged over
+# 36 ps. It may only add buffers (one, or two in a row) and may move no other flop by more than 3 ps:
+# with the sizing and re-feeding of clock drivers also allowed, each change to the dispatch relays' shared
+# trunk nets pushed the groups already mended past the limit again.
+source flow/port_clocks.tcl
+global_route -start_incremental
+move_port_register_clocks core_clk 40 36 25 100 BUFx4f_ASAP7_75t_L {buffer pair} 3 1
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
 allow_setup_area 50
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_routed 4 8 0 12
@@ -63,6 +80,21 @@ restrict_cells
 # As in the base: sign-off's timer read a send register's D pin 0.08 ps over its 320 ps slew limit at SS
 # where the routed repair's own extraction found none broken, so limits are repaired once more with 5% of
 # each slew limit in hand.
+repair_design -slew_margin 5
+release_repair_cells
+place_changes $before
+global_route -end_incremental
+detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# SLEW ON THE FINAL WIRES
+# The last route can take a repaired net the long way: the slew repair above put a BUFx2 53 um before
+# u_send_relay1.desc_q[3] in the base, the route gave it 33 fF of wire, and sign-off's extraction read
+# 369 ps of slew at SS (limit 320) where the repair's own had found none over. The final wires are
+# extracted exactly, limits are repaired once more with the same margin, and the nets that change are
+# routed again.
+extract_routed_wires_exactly
+set before [placed_cells]
+global_route -start_incremental
 repair_design -slew_margin 5
 release_repair_cells
 place_changes $before

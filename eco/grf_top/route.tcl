@@ -110,11 +110,6 @@ foreach inst $partition_insts {
     puts [format "clock: %s flops %+.1f ps from the top's mean %.1f ps, %d buffers added, %d removed" $name \
         $offset $target $count $removed]
 }
-# The routed repair above moves the clocks of late registers, and in the revision that left the dispatch
-# relays' tail registers and the send relay's grant register 41 to 42 ps after the mean (none was over
-# 36 ps before it), so the port register step runs once more here, with the same settings, before the last
-# repair.
-move_port_register_clocks core_clk 36 30 10 100 BUFx4f_ASAP7_75t_L {straight buffer pair size parent feed} 5 1
 
 detailed_placement
 global_route -end_incremental

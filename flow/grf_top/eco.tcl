@@ -59,6 +59,21 @@ place_changes $before
 global_route -end_incremental
 detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# SLEW ON THE FINAL WIRES
+# The last route can take a repaired net the long way: the slew repair above put a BUFx2 53 um before
+# u_send_relay1.desc_q[3] in the base, the route gave it 33 fF of wire, and sign-off's extraction read
+# 369 ps of slew at SS (limit 320) where the repair's own had found none over. The final wires are
+# extracted exactly, limits are repaired once more with the same margin, and the nets that change are
+# routed again.
+extract_routed_wires_exactly
+set before [placed_cells]
+global_route -start_incremental
+repair_design -slew_margin 5
+release_repair_cells
+place_changes $before
+global_route -end_incremental
+detailed_route -output_drc $build/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
 # FILL
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
