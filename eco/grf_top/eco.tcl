@@ -96,6 +96,19 @@ extract_routed_wires_exactly
 set before [placed_cells]
 global_route -start_incremental
 repair_design -slew_margin 5
+
+# HOLD ON THE FINAL WIRES
+# The steps after the routed repair can take hold from a scan input: u_return_relay2.data_q[507]/SI ended
+# 0.14 ps short at FF in sign-off, where the routed repair had left every endpoint 8 ps or more. Endpoints
+# under 6 ps on the exact extraction get delay cells back to 8 ps, with setup kept above 8 ps.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 6 -group_path_count 200 -endpoint_path_count 1] {
+    dict set hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+puts "eco: [dict size $hold_ends] endpoints under 6 ps of hold on the exact extraction"
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+mend_hold_endpoints $hold_ends 8 8
+restrict_cells
 release_repair_cells
 place_changes $before
 global_route -end_incremental

@@ -18,6 +18,41 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
+# PARTITION ROW
+# No signal net has pins both south and north of the partitions, and the partitions' abstract blocks M1 to
+# M6 over them but not M7. Left open, the router took 24 nets of the send bus between u_send_relay0 and
+# u_send_relay1 up M7 over u_eu1, along the north strip and down again, about 440 um of wire each, where
+# the base's route kept every spine net within 3 um of the partitions' south edge. The routed repair then
+# buffered those wires where they ran, so its slew buffers stood in the north strip, and
+# u_send_relay0.data_q[393] to u_send.data_q[393] came out at -54.3 ps at SS. The whole row of partitions
+# and the channels beside them are obstructed on the signal layers, from 2 um above the partitions' south
+# edge to 2 um below their north edge, so that the spine's buses stay in the spine; the pins on both edges
+# keep their access.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set row_bottom {}
+set row_top {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend row_bottom [[$inst getBBox] yMin]
+        lappend row_top [[$inst getBBox] yMax]
+    }
+}
+set row_bottom [lsort -unique -integer $row_bottom]
+set row_top [lsort -unique -integer $row_top]
+if {[llength $row_bottom] != 1 || [llength $row_top] != 1} {
+    error "route: the partitions don't stand in one row ($row_bottom to $row_top)"
+}
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$core xMin] [expr {$row_bottom + $margin}] \
+        [$core xMax] [expr {$row_top - $margin}]
+}
+puts [format "route: signal layers obstructed over the partitions' row, %.1f to %.1f um" \
+    [expr {double($row_bottom + $margin) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($row_top - $margin) / [$block getDbUnitsPerMicron]}]]
+
 # GLOBAL ROUTE
 # The spine carries the dispatch, return, send and fabric buses side by side, and with the platform's
 # reserve of a quarter of each layer the first route crowded the east edge of the dispatch region. The
