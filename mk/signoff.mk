@@ -20,10 +20,14 @@ SIGNOFF_EU_JOBS ?= 5
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_RECORD ?= --record
 # Both chains may run side by side on one machine when SIGNOFF_LOCK names one lock file for both: the steps
-# that take most memory (a top's whole run, about 30 GB at its peak, and flat timing, two sessions of about
-# 12 GB) then wait for the lock and run one at a time, while the partitions' runs and the layout builds go on.
+# that take most memory (a top's whole run, about 33 GB at its peak, and flat timing, two sessions of about
+# 12 GB) then hold the lock alone and run one at a time. A partition's whole run (about 10 GB) holds it
+# shared, so that both partitions' runs may overlap but neither overlaps a heavy step: a top's run beside
+# the other chain's partition run and a layout build came to 49 GB and was stopped by the kernel. Layout
+# builds (about 6 GB) take no lock.
 SIGNOFF_LOCK ?=
 heavy = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )
+shared = $(if $(SIGNOFF_LOCK),flock --shared $(SIGNOFF_LOCK) )
 
 # $(call chain_step,LOG,NAME,COMMAND) runs COMMAND, logs its duration and exit code, and clears status on failure.
 define chain_step
@@ -40,7 +44,7 @@ signoff:
 	status=0; \
 	$(call chain_step,$(BASE_STEPS),grf_eu-layout,$(MAKE) grf_eu-final grf_eu-views grf_eu-result); \
 	( $(call chain_step,$(BASE_STEPS),grf_eu-signoff,\
-		signoff run signoff/grf_eu.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_eu); \
+		$(shared)signoff run signoff/grf_eu.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_eu); \
 		exit $$status ) & eu_run=$$!; \
 	$(call chain_step,$(BASE_STEPS),grf_top-layout,$(MAKE) grf_top-final grf_top-result); \
 	wait $$eu_run || status=1; \
@@ -60,7 +64,7 @@ signoff-rev2:
 	$(call chain_step,$(REV2_STEPS),base-layout,$(MAKE) grf_eu-final grf_eu-views grf_top-final); \
 	$(call chain_step,$(REV2_STEPS),grf_eu_rev2-layout,$(MAKE) rev2-grf_eu-final rev2-grf_eu-views); \
 	( $(call chain_step,$(REV2_STEPS),grf_eu_rev2-signoff,\
-		signoff run signoff/grf_eu_rev2.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_eu_rev2); \
+		$(shared)signoff run signoff/grf_eu_rev2.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/grf_eu_rev2); \
 		exit $$status ) & eu_run=$$!; \
 	$(call chain_step,$(REV2_STEPS),grf_top_rev2-layout,$(MAKE) rev2-grf_top-final); \
 	wait $$eu_run || status=1; \
