@@ -52,7 +52,12 @@ the origin.
 In the base top, partition N is placed unrotated at x = 5.184 + 193.968 N um
 and y = 96.120 um. The channels between partitions are 5.184 um, the spine
 below them is 96.12 um deep and the strip of top rows above them is 6.48 um
-deep.
+deep. The partition's abstract blocks M1 to M6 over it; the top routes no
+signal over the partitions. In the revision the route stage obstructs M2 to
+M7 over the row of partitions and its channels, from 2 um above their south
+edge to 2 um below their north edge (the obstructions stand in its DEF);
+without them the router took parts of the send bus up M7 over ``u_eu1`` to
+the north strip and back.
 
 Pins
 ----
@@ -491,37 +496,32 @@ its equivalence to the base and the pin comparison. It fails when any step
 fails, and writes each step's start, duration and exit code to
 ``build/signoff/base_steps.log`` or ``rev2_steps.log``.
 
-A whole run of one ASAP7 level takes about 30 GB, so no two whole runs
-overlap on a 47 GB machine, and four of them add up to about nine hours. One
-command over both revisions would outlast a working session, so there is one
-chain per revision, each of about five hours or less (in the runs of
-commit ``09a4704`` the partition's whole run took 41 minutes and the top's
-80, alone). A top whole run beside a second whole run, or beside two
-flat-timing sessions of 12.4 GB, ran out of memory. Within a chain the top's
-layout build, which needs only the partition's views, runs beside the
-partition's whole run. The whole runs use ``--record``, so the sign-off
-record in ``runs/signoff.csv`` holds the figures of the runs that signed off.
+A top's whole run takes up to about 33 GB, a partition's about 10 GB, flat
+timing two sessions of 12.4 GB and a layout build about 6 GB, on a 47 GB
+machine. There is one chain per revision, each of about five hours or
+less. Both chains may run side by side when ``SIGNOFF_LOCK`` names one lock
+file for both: a top's whole run and flat timing hold the lock alone, a
+partition's whole run holds it shared, and layout builds take none. A top
+run beside the other chain's partition run and a layout build came to 49 GB
+and was stopped by the kernel. Within a chain the top's layout build, which
+needs only the partition's views, runs beside the partition's whole run.
+The whole runs use ``--record``, so the sign-off record in
+``runs/signoff.csv`` holds the figures of the runs that signed off.
 
 Open items
 ----------
 
-- The base top is not signed off. Its whole run on the layout of the mended
-  writeback failed the clocks check alone: three return registers (worst
-  ``u_return.valid_q[2]``) come 68.3 ps after the mean clock arrival at SS,
-  over the 41.65 ps allowed to port registers (run record "Mended
-  writeback: new layouts of both revisions"). Both partitions signed off.
+- Both levels of the base and the revision's partition are signed off
+  (whole runs on the layouts of commit ``d805fdb``). The revision's top on
+  the layout of ``6d7b291`` meets its corner timing on sign-off's
+  extraction (setup +5.8 ps at SS, hold +5.1 ps at FF) and passes
+  ``make rev2-checks``; its whole run, flat timing and equivalence to the
+  base have not been run on it.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
   clock arrival where sign-off reads the late one.
-- The second revision's layouts of the mended writeback pass its own
-  checks and the pin comparison, and its partition signed off. Its top's
-  whole run failed the clocks check in the same way as the base's (16 port
-  registers, worst 65.8 ps after the mean at SS), and passed every other
-  check. Its flat timing met in all four sessions, and it is equivalent to
-  the base at both levels.
-- The hand-off views of both revisions were built and read back once on
-  layouts before the mended writeback; they are to be gathered again from
-  the layouts of the passing chains.
+- The hand-off views of both revisions are gathered from the layouts of
+  ``6d7b291`` and each read back once (``runs/handoff_manifest.csv``).
 - The layout tool's own extraction reads the dispatch inputs' hold several
   ps better than sign-off does (about 7 ps in the base, 25 ps in the
   revision), and slews a fraction of a ps lower; the ECO stages and the

@@ -266,6 +266,34 @@ partitions.
      - 0
      - 0
      - 9,189 (SIGNOFF FAIL: clocks, port registers 65.8 ps)
+   * - port register clocks, ``d805fdb``, top run alone
+     - ``grf_top``
+     - ECO (GDS), whole run
+     - +5.220 (sign-off)
+     - 0
+     - +4.156 (FF, both modes)
+     - 0
+     - 0
+     - 10,231 (SIGNOFF PASS)
+   * - port register clocks, ``d805fdb``, top run alone
+     - ``grf_top`` rev2
+     - ECO (GDS), whole run
+     - **-22.2** (sign-off)
+     - -36.3 (corner timing)
+     - **-0.142** (FF)
+     - 0
+     - 0
+     - 8,949 (SIGNOFF FAIL: slack)
+   * - partitions' row obstructed, ``6d7b291``
+     - ``grf_top`` rev2
+     - route stage; ECO (GDS)
+     - +8.9 (route stage, layout session); +7.2 final and +5.8 ECO
+       (corner timing)
+     - 0
+     - +5.1 (FF, ECO, corner timing)
+     - 0
+     - 0
+     - not measured
 
 A clean clone of commit ``6ac3edb`` ran the CI steps of that time (both
 levels through placement, the partition to GDS) in 33 minutes with all eleven
@@ -305,3 +333,5 @@ Records:
 - Base sign-off chain on the rebuilt layouts
 - Second revision's own checks, clock balance and the hand-off views
 - Mended writeback: new layouts of both revisions
+- Port register clocks at the top
+- Revision top: the partitions' row closed to signal routing

@@ -1,0 +1,88 @@
+Revision top: the partitions' row closed to signal routing
+==========================================================
+
+The revision top's whole run on the layouts of commit ``d805fdb`` failed
+slack: setup -22.2 ps at SS from ``u_send_relay0.data_q[393]`` to
+``u_send.data_q[393]`` (two endpoints) and hold -0.142 ps at FF at
+``u_return_relay2.data_q[507]/SI``. Its route stage had left the setup path
+at -54.3 ps on sign-off's extraction; the base top's route stage leaves the
+same path at +174 ps.
+
+Cause
+-----
+
+Read in layout sessions on the revision top's stages of ``d805fdb`` with
+sign-off's parasitics (``6_final.spef``), and on the base top's for
+comparison:
+
+- The clock is not the difference. ``u_send_relay0``'s 512 data registers
+  are clocked 718 to 729 ps at SS and ``u_send``'s 650 to 660 ps (base: 736
+  to 745 and 682 to 692 ps), about 65 ps against the path in both.
+- The data path is: 595 ps from the launch register's clock to the
+  endpoint's D pin in the revision, against 408 ps in the base. After
+  ``load_slew73083`` at (330.6, 94.8) um the path ran to ``load_slew72125``
+  at (388.3, 314.6) um, in the north strip above ``u_eu1``, and back to
+  ``load_slew42570`` at (393.9, 95.0) um: 64 and 46 ps of wire and 195 ps of
+  slew at the north buffer's input.
+- Those slew buffers came from the routed repair of the route stage. The
+  detailed route before it (``5_route_detailed``) had already taken
+  ``net12500``, a two-pin net from (306, 80) to (394, 95) um, up M7 over
+  ``u_eu1`` to y = 314 um, along M4 in the north strip and down M7 again.
+  38 nets that have pins only in the spine were routed above the
+  partitions' south edge in the revision, 24 of them to the north strip,
+  all on the send bus between ``u_send_relay0`` and ``u_send_relay1`` (x 323
+  to 418 um). The base's route took 19 nets at most 3 um above that edge
+  and none further.
+- The partition's abstract blocks M1 to M6 over it, not M7, so the top's
+  router may cross a partition on M7. The routed repair buffered the
+  detoured wires where they ran: 41 nets of the final stage had pins both
+  south and north of the partitions, where the tree stage's database has
+  none but the supplies.
+
+Steps
+-----
+
+Each built with ``make rev2-grf_top-final`` in the working build from the
+tree stage (``4_cts``), which did not change. Setup at SS in the layout
+session after global route, after detailed route and after the route
+stage's repair; then sign-off's extraction of the final stage in the corner
+timing sessions (``6_final_corner_timing.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Global route
+     - Detailed route
+     - Route stage
+     - Final stage (sign-off extraction)
+   * - ``d805fdb``
+     - -438.5 ps
+     - -257.4 ps
+     - -35.2 ps
+     - -54.3 ps
+   * - channels beside the partitions obstructed on M2 to M7
+     - -349.2 ps
+     - -201.5 ps
+     - +5.0 ps
+     - not run: two nets still went to the north strip, over the
+       partition on M7
+   * - the whole row obstructed on M2 to M7 (commit ``6d7b291``)
+     - -144.3 ps
+     - -114.8 ps
+     - +8.9 ps
+     - +7.2 ps; FF hold +2.9 ps
+
+The last build obstructs M2 to M7 from 2 um above the partitions' south
+edge to 2 um below their north edge, across the core, before global
+routing; the pins on both edges keep their access. No spine net reaches the
+north strip after it, and the path above has +36.6 ps at SS on the final
+layout. The base's route keeps out of the row on its own and was not
+changed.
+
+The ECO stage also ends with a hold guard: endpoints under 6 ps of hold on
+its exact extraction get delay cells back to 8 ps. On this layout it found
+none. Its corner timing on sign-off's extraction: setup +5.8 ps at SS,
+hold +5.1 ps at FF, clock-pin slew 45.7 ps at TT; in a layout session on
+the same parasitics the port registers lie from -21.9 to +30.0 ps of the
+mean clock arrival at SS.
