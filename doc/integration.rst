@@ -511,12 +511,11 @@ The whole runs use ``--record``, so the sign-off record in
 Open items
 ----------
 
-- Both levels of the base and the revision's partition are signed off
-  (whole runs on the layouts of commit ``d805fdb``). The revision's top on
-  the layout of ``6d7b291`` meets its corner timing on sign-off's
-  extraction (setup +5.8 ps at SS, hold +5.1 ps at FF) and passes
-  ``make rev2-checks``; its whole run, flat timing and equivalence to the
-  base have not been run on it.
+- All four levels are signed off: the base's in whole runs on the layouts
+  of commit ``d805fdb``, the revision's in its chain from a clean clone of
+  ``6d7b291`` (top: setup +5.839 ps at SS, hold +5.088 ps at FF, port
+  registers within 31.74 ps). The revision's flat timing and equivalence
+  on that layout were still to come when this was written.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
   clock arrival where sign-off reads the late one.

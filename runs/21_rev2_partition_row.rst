@@ -86,3 +86,51 @@ none. Its corner timing on sign-off's extraction: setup +5.8 ps at SS,
 hold +5.1 ps at FF, clock-pin slew 45.7 ps at TT; in a layout session on
 the same parasitics the port registers lie from -21.9 to +30.0 ps of the
 mean clock arrival at SS.
+
+Sign-off
+--------
+
+The revision's chain (``make signoff-rev2 SIGNOFF_LOCK=...``) ran from a
+clean clone of commit ``6d7b291``; its layouts equal those of the working
+build (same ``7_eco.def`` checksum, same corner timing). From
+``build/signoff/rev2_steps.log`` of that run (UTC, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+     - Result
+   * - base layouts
+     - 16:09
+     - 29
+     - passed
+   * - partition layout and views
+     - 16:38
+     - 8
+     - passed
+   * - partition whole run (``-j 5 --record``)
+     - 16:46
+     - 36
+     - SIGNOFF PASS: setup +5.354 ps, hold +7.968 ps
+   * - top layout, beside the partition's run
+     - 16:46
+     - 24
+     - passed
+   * - top whole run (``-j 10 --record``), about 22 minutes of it waiting
+       for the lock
+     - 17:22
+     - 115
+     - SIGNOFF PASS (29 checks): setup +5.839 ps at SS, hold +5.088 ps at
+       FF, port registers within 31.74 ps, clock-pin slew 45.66 ps at TT,
+       IR drop 1.80%, 603.52 mW
+   * - ``make rev2-checks``
+     - 19:17
+     - 1
+     - passed
+
+Both whole runs report the lock check as n/a: the clone stood outside the
+folder that holds the locked limits. ``signoff run --only lock`` of all four
+configurations passed in the working tree, whose ``signoff/`` equals that
+of ``6d7b291``.

@@ -56,16 +56,16 @@ grf_top_rev2,bench_throughput_pct_eu2,100
 grf_top_rev2,bench_throughput_pct_eu3,100
 grf_top_rev2,bench_throughput_pct_eu4,100
 grf_top_rev2,bench_throughput_pct_eu5,100
-grf_top_rev2,cell_area_um2,8949.29
+grf_top_rev2,cell_area_um2,8971.03
 grf_top_rev2,core_area_um2,371438
 grf_top_rev2,die_area_um2,374650
 grf_top_rev2,excepted_endpoints,292
 grf_top_rev2,exceptions,24
-grf_top_rev2,hold_slack_ns,-0.000142
+grf_top_rev2,hold_slack_ns,0.005088
 grf_top_rev2,max_delays_ns,15.833
 grf_top_rev2,period_ns,0.833
-grf_top_rev2,power_mw,603.272
-grf_top_rev2,setup_slack_ns,-0.022195
+grf_top_rev2,power_mw,603.521
+grf_top_rev2,setup_slack_ns,0.005839
 grf_top_rev2,synth_cells,25130
 grf_top_rev2,timed_endpoints,71349
-grf_top_rev2,wire_length_um,3.83278e+06
+grf_top_rev2,wire_length_um,3.79906e+06
