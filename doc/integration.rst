@@ -514,8 +514,9 @@ Open items
 - All four levels are signed off: the base's in whole runs on the layouts
   of commit ``d805fdb``, the revision's in its chain from a clean clone of
   ``6d7b291`` (top: setup +5.839 ps at SS, hold +5.088 ps at FF, port
-  registers within 31.74 ps). The revision's flat timing and equivalence
-  on that layout were still to come when this was written.
+  registers within 31.74 ps). In that chain the revision's flat timing
+  met in all four sessions and it is equivalent to the base at both
+  levels.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
   clock arrival where sign-off reads the late one.

@@ -134,3 +134,34 @@ Both whole runs report the lock check as n/a: the clone stood outside the
 folder that holds the locked limits. ``signoff run --only lock`` of all four
 configurations passed in the working tree, whose ``signoff/`` equals that
 of ``6d7b291``.
+
+The chain went on (same log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+     - Result
+   * - flat timing, about 90 minutes of it waiting for the lock
+     - 19:17
+     - 128
+     - met in all four sessions: setup +5.8 ps (SS, func), +865.9 ps (SS,
+       shift); hold +14.6 ps at SS, +5.3 ps at FF; 12.4 GB at most a
+       session
+   * - equivalence to the base, both levels
+     - 21:25
+     - 10
+     - EQUIVALENT at both levels
+   * - pin comparison
+     - 21:36
+     - 0
+     - passed (the top: 9,691 signal pins, north 6,570 in order and
+       12.150 um lower)
+   * - bump comparison
+     - 21:36
+     - 0
+     - passed
+
+The chain ended with ``status 0``.
