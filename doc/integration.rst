@@ -511,12 +511,14 @@ The whole runs use ``--record``, so the sign-off record in
 Open items
 ----------
 
-- All four levels are signed off: the base's in whole runs on the layouts
-  of commit ``d805fdb``, the revision's in its chain from a clean clone of
-  ``6d7b291`` (top: setup +5.839 ps at SS, hold +5.088 ps at FF, port
-  registers within 31.74 ps). In that chain the revision's flat timing
-  met in all four sessions and it is equivalent to the base at both
-  levels.
+- All four levels are signed off, each revision by its chain from a clean
+  clone: the base's of commit ``a00d6fc``, the revision's of ``6d7b291`` (top: setup +5.839 ps at SS, hold +5.088 ps at FF, port
+  registers within 31.74 ps). In the chains flat timing met in all four
+  sessions of each revision (base +2.8 ps setup at SS and +4.2 ps hold at
+  FF, revision +5.8 and +5.3 ps), and the revision is equivalent to the
+  base at both levels. The chains' lock check read n/a, since the clones
+  stood outside the folder that holds the locked limits; ``signoff run
+  --only lock`` of all four configurations passed in the working tree.
 - Flat timing runs in OpenSTA's own shell, since the layout tool's timer
   reads setup at an output against the port reference register's early
   clock arrival where sign-off reads the late one.

@@ -165,3 +165,54 @@ The chain went on (same log):
      - passed
 
 The chain ended with ``status 0``.
+
+Base chain
+----------
+
+The base's chain (``make signoff SIGNOFF_LOCK=...``) ran from a clean clone
+of commit ``a00d6fc``, whose base inputs equal those of ``6d7b291``. A first
+chain from a clone of ``66d6fd4`` lost its top whole run after 22 minutes:
+the kernel stopped it when it ran beside the revision chain's partition run
+and a layout build (49 GB); ``a00d6fc`` makes a partition's run hold the
+lock shared. From ``build/signoff/base_steps.log`` (UTC, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+     - Result
+   * - partition layout, views, result check
+     - 16:55
+     - 11
+     - passed
+   * - partition whole run
+     - 17:06
+     - 44
+     - SIGNOFF PASS: setup +0.893 ps, hold +7.972 ps
+   * - top layout and result check
+     - 17:06
+     - 31
+     - passed
+   * - top whole run, most of it waiting for the lock
+     - 17:50
+     - 176
+     - SIGNOFF PASS (29 checks): setup +5.220 ps at SS, hold +4.156 ps at
+       FF, port registers within 31.27 ps, IR drop 1.66%
+   * - ``make checks SCAN_STAGE=7_eco``
+     - 20:47
+     - 1
+     - passed
+   * - ``make check-pins-cases``
+     - 20:48
+     - 0
+     - passed
+   * - flat timing, about 38 minutes of it waiting for the lock
+     - 20:48
+     - 80
+     - met in all four sessions: setup +2.8 ps (SS, func); hold +22.5 ps
+       at SS, +4.2 ps at FF
+
+The chain ended with ``status 0``. Its whole runs wrote the same figures to
+``runs/signoff.csv`` as the runs of ``d805fdb`` in the working build.
