@@ -263,37 +263,39 @@ Clocks and resets
      - top, south edge, x 584.508 um
      - the spine and each partition's ``core_clk`` pin (its south edge,
        x 94.380 um)
-     - partitions' clock pins 374.1 to 415.6; top's flops 648.6 to 773.2
-       (mean 700.8); partition's flops behind its pin: mean 315.1 (235.6 at
+     - partitions' clock pins 374.1 to 415.5; top's flops 648.6 to 773.2
+       (mean 700.9); partition's flops behind its pin: mean 315.1 (235.6 at
        TT, 190.9 at FF)
-     - partitions' clock pins 344.6 to 370.1; top's flops 606.3 to 712.2
-       (mean 634.4); partition's flops behind its pin: mean 282.3 (212.6 at
+     - partitions' clock pins 384.3 to 394.0; top's flops 637.6 to 715.5
+       (mean 674.3); partition's flops behind its pin: mean 282.3 (212.6 at
        TT, 173.1 at FF)
    * - ``fab_clk``
      - top, west edge, y 10.256 um
      - the two fabric stages only
-     - 518.8 to 608.7
-     - 526.7 to 610.7
+     - 500.7 to 590.6
+     - 504.9 to 591.6
    * - ``csr_clk``
      - top, south edge, x 584.604 um
      - the register port
-     - 50.6 to 60.0
-     - 49.8 to 58.9
+     - 51.4 to 61.1
+     - 50.4 to 59.6
 
-Where the figures come from: ``core_clk`` from the clock check (``make
-check-clock``, and ``make rev2-checks`` for the revision) on the ECO stages
-with their extracted wires; the partition's means from the mean-arrival file
-beside each of its timing models; ``fab_clk`` and ``csr_clk`` from the
-rising-edge clock latency of flat timing at SS for the base and of the
-hand-off read-back of the revision's top at SS, both on the layouts before
-the mended writeback, which have not been measured again. The ``core_clk``
-figures are of the layouts of the mended writeback (run record "Mended
-writeback: new layouts of both revisions"). The partition's timing models
-give only the earliest and latest arrival behind its clock pin, so its mean
-arrival at the flops is written beside each model. The top balances its
-trunk to each partition's clock pin against that mean, so that the mean
-arrival at each partition's flops lies within 30 ps of the mean at the top's
-own flops: -11.7 to +29.8 ps in the base, -7.6 to +18.0 ps in the revision.
+The figures are of the layouts that are handed over: the base's of commit
+``d805fdb`` (built again, the same, in the chain of ``a00d6fc``) and the
+revision's of commit ``6d7b291``. ``core_clk`` comes from the clock check
+(``make check-clock`` in ``make checks``, and ``make rev2-checks`` for the
+revision): the late arrival at SS on the ECO stages with their extracted
+wires, at the clock pins of the top's flops (SRAMs and clock gates left
+out). The partition's means come from the mean-arrival file beside each of
+its timing models. ``fab_clk`` and ``csr_clk`` give the rising-edge clock
+latency (its minimum and maximum columns) of flat timing at SS in functional
+mode; the read-back of the hand-off views at SS gives the same figures. The
+partition's timing models give only the earliest and latest arrival behind
+its clock pin, so its mean arrival at the flops is written beside each
+model. The top balances its trunk to each partition's clock pin against that
+mean, so that the mean arrival at each partition's flops lies within 30 ps
+of the mean at the top's own flops: -11.8 to +29.7 ps in the base, -7.8 to
++2.0 ps in the revision.
 
 - ``core_clk``, ``fab_clk`` and ``csr_clk`` are asynchronous to each other.
   The block's constraints bound every crossing by ``set_max_delay

@@ -216,3 +216,32 @@ lock shared. From ``build/signoff/base_steps.log`` (UTC, 2026-12-24):
 
 The chain ended with ``status 0``. Its whole runs wrote the same figures to
 ``runs/signoff.csv`` as the runs of ``d805fdb`` in the working build.
+
+Clock figures of the layouts handed over
+----------------------------------------
+
+The integration notes' clock table ("Clocks and resets") and the README's
+clock-balance row take their figures from these chains' outputs, read on
+2026-12-24:
+
+- ``core_clk``: the clock check's logs (``checks/clock/grf_top.log`` of the
+  base chain, ``checks/rev2/clock/grf_top.log`` of the revision's chain).
+  Base: partitions' clock pins 374.1 to 415.5 ps, top's flops 648.6 to
+  773.2 ps (mean 700.9), partitions' means -11.8 to +29.7 ps from the top's.
+  Revision: pins 384.3 to 394.0 ps, flops 637.6 to 715.5 ps (mean 674.3),
+  partitions -7.8 to +2.0 ps. The working build's logs give the same lines.
+- The partition's mean arrival behind its pin: the ``.clock`` files beside
+  its timing models (base 315.1, 235.6 and 190.9 ps at SS, TT and FF;
+  revision 282.3, 212.6 and 173.1 ps); the hand-off views' copies are the
+  same files.
+- ``fab_clk`` and ``csr_clk``: the rising-edge clock latency in flat
+  timing's SS functional report (``flat/SS_func.rpt``, and
+  ``flat/rev2/SS_func.rpt``). Base 500.7 to 590.6 ps and 51.4 to 61.1 ps;
+  revision 504.9 to 591.6 ps and 50.4 to 59.6 ps. The read-back of the
+  hand-off views at SS (``grf_top_SS_func.rpt``) gives the same four
+  ranges.
+
+The table's earlier ``core_clk`` figures were of the layouts of
+``09a4704``, and its ``fab_clk`` and ``csr_clk`` figures of the layouts
+before the mended writeback. No step was run again for the new figures:
+every one of them was kept in the chains' builds.
